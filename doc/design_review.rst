@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time on the requirements
+and the plan alone, by working concrete cases through it. Each row gives the
+failing case, its severity, the fix that the specification now carries, and
+the test or run that covers it. Rows P1 to P12 come from the first review,
+and rows S1 to S6 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The read engine learned the bank of cell *k* + 1 from the link read of
+       cell *k*, 240 ps after the slot, while the writer fixes a beat's bank
+       two cycles before its write. One even-cycle write in four lands on
+       the bank being read, and a single-port macro loses the beat or the
+       read.
+     - high
+     - Links are read one slot ahead of data, across packet boundaries, so
+       the bank of every data read is in a register three cycles ahead and is
+       passed to the writer.
+     - testbench run ``workload`` (full-rate writes during chain walks,
+       read rate 100%); RTL assertion that no macro sees a read and a write
+       in one cycle
+   * - P2
+     - The PDK's SRAM models OR each write into the old word and start
+       unknown, so a zero byte reads back unknown and a reused cell returns
+       old OR new.
+     - high
+     - The project's own single-port models (overwrite, read data unknown
+       after a cycle without a read) are bound in every simulation.
+     - testbench run ``review`` (cell written, freed, rewritten with the
+       complement); four-state check after reset; netlist simulations
+   * - P3
+     - The verdict does not see the last two cycles' cells. With exactly 76
+       free cells a single-beat packet followed by a maximum-length one
+       leaves the last beat without a cell, and with 511 descriptors used
+       three single-beat heads in a row all see one free entry.
+     - high
+     - Each verdict reserves two cells more than it needs and requires three
+       free descriptors.
+     - testbench run ``review`` (egress on hold, 511 descriptors, then exactly
+       M free cells); counters equal the egress
+   * - P4
+     - On a read slot the writer needs a cell outside the bank being read.
+       When the last free cells sit in that bank, one beat has no legal bank
+       while ``in_ready`` is high.
+     - high at 2 banks, medium at 4
+     - Cells come from the permitted bank with the most free cells, and when
+       the bank being read is the only one with free cells the writer takes
+       the slot and the read is skipped.
+     - testbench run ``overload`` (constrained-random overload, low shaper
+       rate, no admitted beat lost)
+   * - P5
+     - The shaper decided a start at the egress FIFO but charged bytes as
+       beats left, two or three ``clk_mac`` cycles later, so at a low rate
+       three packets started where one was allowed.
+     - medium
+     - The whole egress length (stored bytes plus 16) is charged as the packet
+       starts.
+     - testbench run ``shaper`` (bytes in every window within the burst bound)
+   * - P6
+     - The egress FIFO's pointers were in two reset domains, so after one
+       fast reset alone the reader saw more entries than the depth, or sent
+       stale beats.
+     - high
+     - Either fast-domain reset clears both pointers and the egress packet
+       state, and after a ``clk_mac`` reset the read engine discards up to
+       the next packet start.
+     - testbench run ``resets`` (each fast reset with 0 to 4 beats in the
+       FIFO, no beat without a start and no repeat)
+   * - P7
+     - The ends of each configuration handshake were in different resets, so
+       after ``rst_apb_n`` alone the fast side loaded reset values or not
+       depending on the number of earlier writes, and a write during
+       ``rst_core_n`` was acknowledged but never applied.
+     - high
+     - Either end's reset clears both ends of every handshake, a fast domain
+       reloads its configuration after its reset, and an access to a domain
+       in reset ends with ``apb_pslverr``.
+     - testbench run ``resets`` (odd and even write counts, writes during and
+       right after each reset, readback against behaviour)
+   * - P8
+     - Eight facing pairs with 6 um channels and two 28 um bands used 371.5 of
+       372 um, with no room for halos or a clock channel.
+     - high
+     - Pin channels of 4 um, pairs back to back, rows flush with the core
+       edges, 306.5 um a row; clock nets cross the south row on M5 and M7.
+     - floorplan stage, clean placement check; floorplan check script
+   * - P9
+     - The standard-cell area of 11,500 um\ :sup:`2` was below the floor of
+       the PDK, since 24,600 scan flops alone take 9,000 um\ :sup:`2`.
+     - medium
+     - About 14,000 um\ :sup:`2` of cells and a core of about 95,800
+       um\ :sup:`2`, recomputed from the first synthesis.
+     - first scan-inserted synthesis and the outline derived from it
+   * - P10
+     - SRAM clocks 40 ps early and port registers 30 ps late spread
+       ``clk_core`` over 70 ps against its 60 ps limit.
+     - high
+     - One window from 40 ps before to 20 ps after the mean for every sink,
+       SRAM clock pins 10 to 40 ps early, port registers within 20 ps.
+     - skew measurement over every ``clk_core`` sink after the clock tree, at
+       every corner
+   * - P11
+     - Ingress hold against the clock source put four to six delay cells on
+       each of 1,100 inputs.
+     - medium
+     - Port budgets count from the mean clock arrival, the HB delay cells are
+       freed, and the hold area is budgeted by interface.
+     - fast-corner hold after the clock tree, hold-buffer area by port group
+   * - P12
+     - The size rule picked the bank count from a saving that the plan's
+       cell table did not show, and 3 banks had no floorplan.
+     - medium
+     - The specification states what scales with the banks and gives the 2-
+       and 3-bank floorplans.
+     - trial synthesis at 4 banks
+   * - S1
+     - One staging register for link writes overflows: with read slots on
+       even cycles and one bank leading the free counts by three, two link
+       writes to that bank meet two link reads, and one link is lost.
+     - high
+     - A two-entry write queue for each link macro; a link read that matches
+       a queued entry takes it.
+     - RTL assertion that no link queue overflows; runs ``workload`` and
+       ``overload``
+   * - S2
+     - A ``clk_core`` reset cleared the egress packet state, so a started
+       packet could not be ended with a truncated trailer and the MAC saw a
+       new start inside an open packet.
+     - high
+     - A ``clk_core`` reset clears only the egress FIFO pointers. The output
+       registers, the open-packet state and the trailer fields stay until the
+       truncated end beat is accepted. Only a ``clk_mac`` reset clears them.
+     - testbench run ``resets``
+   * - S3
+     - A fast-domain reset shorter than a ``pclk`` cycle was missed by the
+       APB side, so no reload started and traffic ran on reset-value
+       configuration.
+     - high
+     - Each fast reset is captured in ``pclk`` by an asynchronously asserted
+       synchronizer. ``in_ready`` stays low after a ``clk_core`` reset, and
+       packet starts wait after a ``clk_mac`` reset, until the reload ends.
+     - testbench run ``resets`` (a reset shorter than one ``pclk`` cycle)
+   * - S4
+     - Link parity was stored but no response was defined, so a flipped
+       next-cell bit would send another packet's bytes and corrupt the free
+       lists until a reset.
+     - medium
+     - On a parity error the link is not followed, the packet ends as
+       truncated, ``STATUS.link_error`` is set and the buffer is initialised
+       again.
+     - not yet tested (the testbench cannot flip a stored bit without
+       reaching inside the design)
+   * - S5
+     - The rest of an input packet cut by a ``clk_core`` reset had no defined
+       treatment, so its last beat could publish a descriptor without a head
+       cell or add a drop count.
+     - medium
+     - After a ``clk_core`` reset beats are accepted and discarded until the
+       first ``in_sop``, with no cell, descriptor or count.
+     - testbench run ``resets``
+   * - S6
+     - A short packet with a trim verdict could be counted as trimmed or as
+       admitted.
+     - medium
+     - A packet is counted and flagged as trimmed only if bytes were removed.
+     - testbench run ``counts``

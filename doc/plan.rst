@@ -1,0 +1,372 @@
+Egress shaper specification
+===========================
+
+The egress shaper is one flat block, ``egress_shaper``, in the ASAP7 PDK. It
+takes the merge fabric's time-ordered packet stream at 1,024 bits a
+``clk_core`` cycle, decides at each packet head whether to store the packet
+whole, trimmed or not at all, keeps it in a banked packet buffer of 40 SRAM
+macros, and sends it in arrival order to one 400G capture MAC on ``clk_mac``
+at a programmed rate, with a 16-byte capture trailer after its last byte. A
+chip holds four copies, one for each capture output.
+
+What the ports and registers show is given in the interface specification.
+This document gives the design behind it: clocks and resets, units, the
+cycle budget, the memories, the floorplan, the power grid, scan and sizing.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Drives
+   * - ``clk_core``
+     - 714 ps (1.4 GHz)
+     - chip PLL
+     - ingress, admission, cell writer, all 40 SRAMs, descriptor FIFO, read
+       engine, write side of the egress FIFO
+   * - ``clk_mac``
+     - 1,428 ps (700 MHz)
+     - same PLL, 2:1, rising edges aligned with ``clk_core``
+     - read side of the egress FIFO, shaper, trailer merge, egress port
+   * - ``pclk``
+     - 10 ns
+     - asynchronous to both
+     - APB register file
+   * - ``scan_clk``
+     - 5 ns
+     - tester
+     - all three trees, in scan shift only
+
+``clk_core`` and ``clk_mac`` are synchronous. Paths between them are timed in
+both directions with the default single-cycle relation (714 ps), with no
+synchronizer. The write pointer of the egress FIFO and the synchronized reset
+of each fast domain cross this way. Paths between ``pclk`` and a fast clock
+cross through synchronizer wrappers (toggle handshakes with held data), and
+are bounded by a maximum delay of the faster clock's period, with the hold
+check removed.
+
+In functional mode (``func``) ``scan_mode`` and ``scan_en`` are 0. In scan
+shift (``shift``) both are 1, ``scan_clk`` drives the three trees through the
+clock-multiplexer wrappers at the roots, and the reset synchronizers pass
+their reset pins through.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asserted asynchronously and
+released through a two-flop reset synchronizer in its domain. Every other
+register takes a synchronous reset, because the PDK has no scan flop with an
+asynchronous reset, and data registers have no reset. A reset of one domain
+alone acts as the interface specification, section Resets, states.
+
+Each fast-domain reset is also captured in ``pclk`` by a reset synchronizer of
+its own, so the APB side sees a reset pulse shorter than a ``pclk`` cycle. In
+the same way ``rst_apb_n`` is captured in ``clk_core`` and ``clk_mac``. Either
+end's reset clears both ends of every handshake between that fast domain and
+``pclk``. After its own reset a fast domain holds ``in_ready`` low, or holds
+packet starts, until the APB side has reloaded its configuration from the
+APB-side image.
+
+Because the fast clocks are synchronous, each one's synchronized reset also
+reaches the other domain as a timed path. Either reset clears both pointers of
+the egress FIFO. A ``clk_core`` reset leaves the ``clk_mac`` output registers
+and the open-packet state alone, so that a packet that has started on the
+port is ended with a trailer flagged truncated.
+
+Units and data flow
+-------------------
+
+A cell is one 128-byte beat. A packet is a linked list of cells, and its
+descriptor holds the head cell and the packet's fields. Data flows from west
+to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - Ingress register
+     - ``clk_core``
+     - registers every ``in_`` signal at the west edge, drives ``in_ready``
+   * - Admission controller
+     - ``clk_core``
+     - at each head, chooses full, trim or drop in two cycles from the
+       smoothed occupancy, the thresholds of the port's class and the free
+       cells and descriptors; counts the packet's bytes, cuts a trimmed packet
+       at its snap length, drops over-length and cut packets, and holds the
+       per-class admit, trim and drop counters and their snapshot
+   * - Cell writer
+     - ``clk_core``
+     - allocates a cell for each stored beat from per-bank free lists, from
+       the permitted bank with the most free cells, writes data and link, and
+       writes the descriptor at the packet's end
+   * - Packet memory
+     - ``clk_core``
+     - ``NUM_BANKS`` banks of eight 256x128 data macros and one 256x34 link
+       macro, with a write register and a read multiplexer for each slice
+   * - Descriptor FIFO
+     - ``clk_core``
+     - 512 descriptors of 128 bits in four 256x64 macros, with a bypass
+       register for an empty FIFO
+   * - Read engine
+     - ``clk_core``
+     - pops descriptors, walks each chain at one cell a ``clk_mac`` cycle,
+       reads links one slot ahead of data, returns cells to the free lists and
+       fills the egress FIFO
+   * - Egress FIFO
+     - both
+     - four entries of flops, written in ``clk_core`` and read in
+       ``clk_mac``
+   * - Shaper
+     - ``clk_mac``
+     - byte-accurate token bucket that charges a packet's whole egress length
+       as it starts
+   * - Trailer merge and output
+     - ``clk_mac``
+     - places the trailer after the last byte at any offset, adds a beat when
+       the offset is above 112, and drives the ``out_`` port through a skid
+       register
+   * - APB register file
+     - ``pclk``
+     - configuration images, status and counter snapshots; configuration
+       reaches the fast domains by toggle handshakes
+
+SRAMs, clock gates and synchronizers stand behind wrapper modules. Every
+register bank with a load enable is clocked through the clock-gate wrapper,
+whose test enable is ``scan_en``.
+
+Bank scheduling
+~~~~~~~~~~~~~~~
+
+The SRAMs are single-port. The read engine owns one read slot in every second
+``clk_core`` cycle. It reads links one slot ahead of data, across packet
+boundaries too, so that each slot reads the data of cell *k* and the link of
+cell *k* + 1, and the bank of every data read is in a register three cycles
+before its slot. The cell writer takes it from there and never writes the
+data macros of that bank in that cycle. When the bank being read is the only
+one with free cells, the writer takes the slot and the read engine skips it,
+which the egress FIFO absorbs.
+
+The link of a cell is written when the next cell is chosen, a cycle after its
+data. A link write that meets a link read waits in a two-entry queue for its
+bank. Two entries cover the worst case of the bank rule: with read slots on
+even cycles and one bank leading the free counts by three, the writer can put
+cells in that bank in cycles -1, 0 and 1, while slots 0 and 2 both read that
+bank's link macro. A link read that matches a queued write takes the queued
+value. A descriptor write that meets a descriptor read waits in one staging
+register, since descriptors are written at most once every cycle and read at
+most once every second cycle.
+
+Each link word carries a parity bit. On a parity error the read engine does
+not follow the link, ends the packet on the egress as truncated, sets the
+sticky ``link_error`` status and initialises the buffer again.
+
+Admission
+~~~~~~~~~
+
+The verdict takes exactly two cycles and sees every cell allocated up to two
+cycles before. The free counts are registers that lag the allocations by
+those two cycles, so a full verdict reserves two cells more than a 9,728-byte
+packet needs (78) and a trim verdict two more than the snap length needs.
+Three free descriptors are needed for the same reason: one for the packet and
+two for packets whose descriptors may still be on their way.
+
+Cycle budget
+------------
+
+Latency is counted from the ``clk_core`` edge that accepts a single-beat
+packet to the ``clk_mac`` edge that presents its first egress beat, with an
+empty buffer, shaper credit and ``out_ready`` high. The limit is 20
+``clk_core`` cycles and the plan is 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk_core`` cycles
+   * - Ingress register
+     - 1
+   * - Admission verdict
+     - 2
+   * - Bank choice and write staging
+     - 1
+   * - Spine register to the slice, SRAM write
+     - 1
+   * - Descriptor publish (bypass)
+     - 1
+   * - Descriptor pop, wait for the read slot
+     - 2
+   * - SRAM read, slice multiplexer register
+     - 2
+   * - Spine register to the east end
+     - 1
+   * - Egress FIFO into ``clk_mac``
+     - 2
+   * - Trailer merge
+     - 2
+   * - Output register
+     - 2
+
+Sustained throughput is one beat written in every ``clk_core`` cycle and one
+beat read in every ``clk_mac`` cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count at 4 banks
+     - Size (um)
+   * - Packet data, slice *s* holds bytes 16\ *s* to 16\ *s* + 15 of a cell
+     - ``fakeram_256x128``
+     - 32
+     - 16.72 x 84.0
+   * - Cell links (next bank and cell, last flag, byte count, parity)
+     - ``fakeram7_256x34``
+     - 4
+     - 8.93 x 42.0
+   * - Descriptors
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+
+The sizes are those of the macros' LEF views. All pins are on the west edge
+in M4, and the macros block M1 to M4. Their Liberty views are typical only
+(clock to output 218 ps, setup and hold 50 ps), so timing derates them by
+10%, and every figure that rests on them is an estimate.
+
+The PDK's simulation models OR each write into the old word and start
+unknown, so a zero byte reads back unknown and a reused cell returns the old
+word ORed with the new. The project's own single-port models (overwrite on
+write, read data unknown after any cycle without a read) replace them in every
+simulation, RTL and netlist alike.
+
+Floorplan
+---------
+
+The macros take 49,253 um\ :sup:`2` (32 x 16.72 x 84 + 4 x 8.93 x 42 + 4 x
+16.72 x 42). The data macros stand in two rows, flush with the north and
+south core edges, banks 0 and 1 in the north row and banks 2 and 3 in the
+south row. Each row holds eight facing pairs, one for each slice, with slice 0
+at the west. The even bank's macro is flipped (MY), so that both macros of a
+pair face one pin channel of 4 um (two 2 um halos), and the pairs abut back to
+back with 1 um between them. A row is then 8 x (2 x 16.72 + 4) + 7 x 1 =
+306.5 um long.
+
+Between the rows runs a spine 85 um high. The slice's write register and
+read multiplexer sit in the spine between its north and south pairs, so the
+write data runs east only as far as its slice and the read data from the
+slice onwards. The ingress registers and admission are at the west end and
+the cell writer west of centre. The four descriptor and four link macros
+stand in the centre of the spine with the read engine. The egress FIFO,
+shaper, trailer merge and output registers are at the east end. Bands 36 um
+wide at the west and east edges hold the port registers.
+
+The core is then 36 + 306.5 + 36 = 378.5 um wide and 84 + 85 + 84 = 253 um
+high, 95,766 um\ :sup:`2` at a ratio of 1.50. At the starting utilization of
+66% (cells, taps and macros over the core) it leaves 13,953 um\ :sup:`2` for
+standard cells and taps.
+
+Pins:
+
+- ``in_`` pins along the west edge and ``out_`` pins along the east edge, on
+  M4 and M6, in slice order,
+- clock pins at the centre of the south edge, where the clock nets cross the
+  south row on M5 and M7, which the macros leave free,
+- APB and reset pins on the south edge of the west band, and scan pins on the
+  south edge of the east band.
+
+Macros have a 2 um halo, and the pin channels hold no cells. With
+``NUM_BANKS`` = 2 only the north row is used. With 3, the south row holds
+single macros, each facing its own channel.
+
+Clock trees
+-----------
+
+The trees start at the clock-multiplexer wrappers. ``clk_core`` and
+``clk_mac`` are built to one insertion target of about 300 ps (limit 380 ps)
+within 20 ps of each other, because every transfer between them carries the
+difference between the trees. Skew in each domain is at most 60 ps over all
+its sinks, SRAM clock pins included, so every ``clk_core`` sink lies between
+40 ps before and 20 ps after the domain's mean arrival. SRAM clock pins are
+scheduled 10 to 40 ps early, and port registers lie within 20 ps of the mean.
+The early SRAM clock spends setup margin on the macro inputs, which have over
+300 ps to spare, on hold. Clock nets are routed on M5 and M6 with double
+spacing on the trunks.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 and M6 straps tie the rails to an M8 and M9
+mesh, which carries the current, and each macro's M4 supply pins are joined by
+M5 straps across it. Signals use M1 to M7 only. Static IR drop is held to 2%
+of each rail at the typical corner, with 4.0 mW for each 256x128 macro and
+2.0 mW for each 256x64 or 256x34 macro. Since a chip holds this block under
+its bump array, the analysis feeds each rail only at points on M9 where the
+bumps land, not along whole straps.
+
+Scan
+----
+
+Full scan in 32 chains of at most 1,500 flops each, stitched by placement
+inside one clock domain, so that no chain crosses trees. Only the reset
+synchronizer flops stay out of the chains, and no chain ends on a
+synchronizer's first stage. Shift runs at 200 MHz and its hold is met at
+every corner.
+
+Sizing
+------
+
+``NUM_BANKS`` (2 to 4) sets the buffer: 4 banks give the 40 SRAMs and 1,024
+cells. The slice registers and read multiplexers are shared by the banks, and
+only the free lists, the link queues and the multiplexers' width grow with the
+bank count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops (plan)
+     - Cells (plan)
+   * - Ingress, admission, counters
+     - 3,400
+     - 9,000
+   * - Cell writer, free lists
+     - 3,200
+     - 9,000
+   * - Slice registers and read multiplexers
+     - 4,100
+     - 14,000
+   * - Descriptor FIFO, read engine
+     - 3,000
+     - 8,000
+   * - Egress FIFO
+     - 4,400
+     - 7,000
+   * - Shaper, trailer merge, output
+     - 4,500
+     - 14,000
+   * - APB, crossings
+     - 2,000
+     - 7,000
+   * - Clock tree, repair and hold buffers
+     - 
+     - 12,000
+   * - Total
+     - about 24,600
+     - about 80,000
+
+Hold-fix buffers are held under 7% of the standard-cell area. Hold is fixed
+with the PDK's HB delay cells, and the hold area is budgeted by interface:
+SRAM inputs (about 4,900 pins), ingress inputs (1,100), transfers from
+``clk_core`` to ``clk_mac`` and scan shift. SLVT cells stay at or below 35%
+of cells, and LVT is the base flavour.
