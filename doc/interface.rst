@@ -173,7 +173,9 @@ cells of 128 bytes, and the descriptor FIFO 512 descriptors.
 
 Smoothed occupancy *A* follows the used cells *U* each ``clk_core`` cycle as
 *A* += (*U* - *A*) / 2^\ *w*, with 16 fraction bits, where *w* is
-``SMOOTH.weight``. Its integer part is compared with the thresholds.
+``SMOOTH.weight`` and the division is an arithmetic shift that rounds down.
+The update may lag *U* by up to two cycles. The integer part of *A* is
+compared with the thresholds.
 
 A full verdict needs 78 free cells (76 for a 9,728-byte packet, plus 2), a
 trim verdict needs ceil(*S*/128) + 2, and any verdict other than drop needs 3
@@ -221,11 +223,13 @@ Shaping
 -------
 
 The shaper is a token bucket in bytes, in the ``clk_mac`` domain. Its level
-*B* has 16 fraction bits and starts at 0 after a ``clk_mac`` reset. In every
-``clk_mac`` cycle *B* becomes min(*B* + ``RATE``, ``DEPTH``). A packet may
-start in a cycle where *B* >= 0 and ``MAC_CTRL.hold`` is 0, and its whole
-egress length (stored bytes plus 16) is taken from *B* as it starts. Once
-started, a packet is never paused by the shaper, only by ``out_ready``.
+*B* has 16 fraction bits and starts at 0 after a ``clk_mac`` reset. A packet
+may start in a cycle where *B* >= 0 and ``MAC_CTRL.hold`` is 0, and its whole
+egress length *L* (stored bytes plus 16) is taken from *B* as it starts. In a
+cycle where a packet starts *B* becomes min(*B* - *L* + ``RATE``,
+``DEPTH``), and in every other ``clk_mac`` cycle min(*B* + ``RATE``,
+``DEPTH``). Once started, a packet is never paused by the shaper, only by
+``out_ready``.
 
 So over any window of *T* ``clk_mac`` cycles, the bytes of packets started
 are at most ``DEPTH`` + ``RATE`` x *T* + 9,744. A ``RATE`` of 128.0 or more
@@ -246,9 +250,9 @@ Registers
 ---------
 
 All registers are 32 bits wide. Writes use ``apb_pstrb`` byte lanes. Bits
-not listed read 0 and ignore writes. An access to an offset not listed, or a
-write to a read-only register, completes with ``apb_pslverr`` and changes
-nothing; its read data is 0.
+not listed read 0 and ignore writes. An access to an offset not listed or not
+a multiple of 4, or a write to a read-only register, completes with
+``apb_pslverr`` and changes nothing, and its read data is 0.
 
 .. list-table::
    :header-rows: 1
@@ -338,14 +342,19 @@ A write to a ``core`` or ``mac`` register updates its APB-side image, which
 then reaches the domain by a handshake. The domain takes all of its image at
 once. A write that arrives while that domain's handshake is in flight waits,
 with ``apb_pready`` low, until the handshake ends (at most 8 ``pclk``
-cycles), and is then applied and sent. Reads of ``core`` and ``mac``
-configuration registers return the APB-side image. ``STATUS.core_busy`` and
-``mac_busy`` are set while a handshake is in flight.
+cycles), and is then applied and sent. Every write to a ``core`` or ``mac``
+configuration register starts a handshake, even with ``apb_pstrb`` at 0.
+Reads of ``core`` and ``mac`` configuration registers return the APB-side
+image. ``STATUS.core_busy`` and ``mac_busy`` are set while a handshake is in
+flight. A new value is in use in ``clk_core`` or ``clk_mac`` about three
+cycles of that clock after the access completes.
 
 A write of ``SNAPSHOT`` with ``take`` set requests a snapshot, with
 ``clear`` also set a snapshot and clear. ``STATUS.snapshot_busy`` is set
 until the snapshot registers hold the new values. A write of ``SNAPSHOT``
-while a snapshot is in flight waits like a configuration write.
+while a snapshot is in flight waits like a configuration write, and so does a
+read of a counter or of ``OCCUPANCY``. A write of ``SNAPSHOT`` without
+``take`` does nothing.
 
 Resets
 ------

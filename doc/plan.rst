@@ -71,6 +71,12 @@ end's reset clears both ends of every handshake between that fast domain and
 packet starts, until the APB side has reloaded its configuration from the
 APB-side image.
 
+The fast end of each handshake stays cleared for 32 ``clk_core`` cycles (16
+``clk_mac`` cycles) after its resets are released. A fast reset shorter than
+a ``pclk`` cycle is released in the fast domain before the ``pclk`` end has
+cleared its request toggle, and without the hold the fast end would take a
+stale image. The hold assumes that ``pclk`` stays near 100 MHz.
+
 Because the fast clocks are synchronous, each one's synchronized reset also
 reaches the other domain as a timed path. Either reset clears both pointers of
 the egress FIFO. A ``clk_core`` reset leaves the ``clk_mac`` output registers
@@ -318,9 +324,10 @@ Scan
 ----
 
 Full scan in 32 chains of at most 1,500 flops each, stitched by placement
-inside one clock domain, so that no chain crosses trees. Only the reset
-synchronizer flops stay out of the chains, and no chain ends on a
-synchronizer's first stage. Shift runs at 200 MHz and its hold is met at
+inside one clock domain, so that no chain crosses trees. Only the 14 flops of
+the seven reset synchronizers stay out of the chains: one in each domain for
+its own reset, one in ``pclk`` for each fast reset, and one in each fast
+domain for ``rst_apb_n``. No chain ends on a synchronizer's first stage. Shift runs at 200 MHz and its hold is met at
 every corner.
 
 Sizing

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+if [ -z "${SIM4:-}" ]; then
+  echo "xcheck: FAIL, SIM4 is not set; the make include in tools/ names the four-state simulator" >&2
+  exit 2
+fi
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${XCHECK_DIR:-$root/build/xcheck}
+mkdir -p "$work"
+
+# sources
+required=(
+  "$root/rtl/es_pkg.sv"
+  "$root/rtl/egress_shaper.sv"
+  "$root/tb/cells/ICGx1_ASAP7_75t_L.v"
+  "$root/tests/xcheck/xcheck_tb.sv"
+)
+for file in "${required[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "xcheck: FAIL, missing $file" >&2
+    exit 2
+  fi
+done
+
+shopt -s nullglob
+models=("$root"/sram/*.v)
+if [ ${#models[@]} -eq 0 ]; then
+  echo "xcheck: FAIL, no SRAM models in $root/sram" >&2
+  exit 2
+fi
+
+list=$work/files.f
+{
+  echo "$root/rtl/es_pkg.sv"
+  for file in "$root"/rtl/*.sv; do
+    [ "$file" = "$root/rtl/es_pkg.sv" ] || echo "$file"
+  done
+  printf '%s\n' "${models[@]}"
+  echo "$root/tb/cells/ICGx1_ASAP7_75t_L.v"
+  echo "$root/tests/xcheck/xcheck_tb.sv"
+} > "$list"
+
+# run
+log=$work/xcheck.log
+set +e
+# SIM4 may hold several words
+$SIM4 -f "$list" --top xcheck_tb > "$log" 2>&1
+status=$?
+set -e
+
+grep '^xcheck:' "$log" || true
+if [ $status -ne 0 ] || ! grep -q '^xcheck: PASS' "$log"; then
+  tail -n 20 "$log" | grep -v '^xcheck:' || true
+  echo "xcheck: FAIL, simulator exit $status, log in $log" >&2
+  exit 1
+fi
