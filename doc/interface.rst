@@ -317,7 +317,8 @@ a multiple of 4, or a write to a read-only register, completes with
      - ``ADMIT``\ *c*
      - RO
      - core
-     - admit counter of class *c* at the last snapshot
+     - admit counter of class *c* at the last snapshot; reset 0, as are the
+       other snapshot registers
    * - 0x104 + 16\ *c*
      - ``TRIM``\ *c*
      - RO
@@ -348,6 +349,11 @@ Reads of ``core`` and ``mac`` configuration registers return the APB-side
 image. ``STATUS.core_busy`` and ``mac_busy`` are set while a handshake is in
 flight. A new value is in use in ``clk_core`` or ``clk_mac`` about three
 cycles of that clock after the access completes.
+
+``OCCUPANCY`` counts the cells and descriptors not yet returned. A packet
+being read holds its cells but no longer its descriptor, and after the buffer
+up to five single-beat packets can wait in the egress (four FIFO entries and
+the head register), so with the egress held the two counts may differ.
 
 A write of ``SNAPSHOT`` with ``take`` set requests a snapshot, with
 ``clear`` also set a snapshot and clear. ``STATUS.snapshot_busy`` is set

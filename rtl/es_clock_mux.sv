@@ -5,10 +5,9 @@ module es_clock_mux (
   output logic clk_out
 );
 
-  // the kit has no clock mux cell, so this maps to plain logic. test_select
-  // is scan_mode, a static pin that only changes with both clocks stopped,
-  // so no glitch-free switching is needed and the constraints fix it by case
-  // analysis.
+  // the library has no clock mux cell, so this maps to plain logic. the
+  // select is scan_mode, which only changes with the clocks stopped, so no
+  // glitch-free switch is needed and timing fixes it by case analysis
   assign clk_out = test_select ? clk_test : clk_func;
 
 endmodule

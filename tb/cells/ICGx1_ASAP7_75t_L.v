@@ -9,9 +9,9 @@ module ICGx1_ASAP7_75t_L (
 
   // latch open while CLK is low
   /* verilator lint_off LATCH */
-  always @(CLK or ENA or SE) begin
+  always @* begin
     if (!CLK)
-      enable_latched <= ENA | SE;
+      enable_latched = ENA | SE;
   end
   /* verilator lint_on LATCH */
 
