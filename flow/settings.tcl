@@ -1,0 +1,157 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# inputs and outputs
+set design_name [env_or DESIGN egress_shaper]
+set netlist_file [env_or NETLIST $repo_dir/build/synth/egress_shaper.v]
+set sdc_file [env_or SDC $repo_dir/constraints/func.sdc]
+set out_dir [env_or OUT_DIR $repo_dir/build/layout]
+set chain_file [env_or CHAIN_FILE $out_dir/chains.txt]
+set thread_count [env_or NUM_THREADS 4]
+file mkdir $out_dir
+
+# platform
+if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set data_macro fakeram_256x128
+set link_macro fakeram7_256x34
+set desc_macro fakeram_256x64
+set macro_masters [list $data_macro $link_macro $desc_macro]
+
+# slow corner libraries, the flavours that synthesis maps to
+set lib_files {}
+foreach vt {LVT SLVT} {
+  foreach group {AO_VT_SS_nldm_211120.lib.gz INVBUF_VT_SS_nldm_220122.lib.gz
+                 OA_VT_SS_nldm_211120.lib.gz SIMPLE_VT_SS_nldm_211120.lib.gz
+                 SEQ_VT_SS_nldm_220123.lib} {
+    lappend lib_files $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list VT $vt] $group]
+  }
+}
+foreach macro $macro_masters {
+  lappend lib_files $platform_dir/lib/NLDM/$macro.lib
+}
+
+# cells kept out of placement repairs, as in synthesis
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# floorplan
+set target_utilization 0.66
+set utilization_tolerance 0.015
+set core_aspect 1.5
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+# a margin of 2.16 um is a whole number of rows and of M4 tracks, so macros
+# flush with the core edges keep their pins on track
+set core_margin 2.16
+set macro_halo 2.0
+set pin_channel 4.0
+set pair_gap 1.0
+set min_band_width 20.0
+set min_spine_height 60.0
+set pin_edge_clearance 2.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit 30
+set min_tap_row_width 14
+
+# power grid
+set power_net VDD
+set ground_net VSS
+
+# routing
+set signal_layers M2-M7
+set clock_layers M5-M7
+set top_signal_layer M7
+
+# placement
+set place_density 0.72
+set max_wire_length 160
+set scan_enable_fanout 24
+
+# scan
+set scan_chain_count 32
+set scan_chain_limit 1500
+set scan_clock_ports {clk_core clk_mac pclk}
+# registers of es_reset_sync, and the first stage of es_sync
+set reset_sync_flops {*rst_stage1_n* *rst_stage2_n*}
+set sync_first_stages {*sync_stage1*}
+set scan_buffer_master BUFx2_ASAP7_75t_L
+set scan_inverter_master INVx2_ASAP7_75t_L
+
+# scan twin of a flop master, or an empty string where there is none
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavour]} {
+    return SDFHx${drive}_ASAP7_75t_$flavour
+  }
+  if {[regexp {^DFFHQx4_ASAP7_75t_(L|R|SL)$} $master_name -> flavour]} {
+    return SDFHx4_ASAP7_75t_$flavour
+  }
+  return ""
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc read_libraries {} {
+  foreach lib $::lib_files {
+    read_liberty $lib
+  }
+}
+
+proc read_layout_lefs {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach macro $::macro_masters {
+    read_lef $::platform_dir/lef/$macro.lef
+  }
+}
+
+# parasitics
+# the platform gives M8 and M9 no resistance, which stops any drop analysis,
+# so they take the values of the extraction rules
+proc set_layer_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
+}
+
+proc open_stage {name} {
+  set_thread_count $::thread_count
+  read_libraries
+  read_db $::out_dir/$name.odb
+  read_sdc $::sdc_file
+  set_layer_parasitics
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {name} {
+  write_db $::out_dir/$name.odb
+  write_def $::out_dir/$name.def
+}
