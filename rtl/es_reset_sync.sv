@@ -7,6 +7,7 @@ module es_reset_sync (
 
   logic rst_stage1_n;
   logic rst_stage2_n;
+  logic func_select;
 
   // the only asynchronous-reset flops of the design, kept out of the scan chains
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -19,6 +20,19 @@ module es_reset_sync (
     end
   end
 
-  assign rst_out_n = scan_mode ? rst_in_n : rst_stage2_n;
+  // scan bypass in kit cells, so that the raw reset cannot reach the
+  // domain through a consensus term while scan_mode is 0
+  INVx1_ASAP7_75t_L u_select_inverter (
+    .A (scan_mode),
+    .Y (func_select)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_in_n),
+    .B1 (func_select),
+    .B2 (rst_stage2_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

@@ -14,7 +14,6 @@ mkdir -p "$work"
 required=(
   "$root/rtl/es_pkg.sv"
   "$root/rtl/egress_shaper.sv"
-  "$root/tb/cells/ICGx1_ASAP7_75t_L.v"
   "$root/tests/xcheck/xcheck_tb.sv"
 )
 for file in "${required[@]}"; do
@@ -25,9 +24,9 @@ for file in "${required[@]}"; do
 done
 
 shopt -s nullglob
-models=("$root"/sram/*.v)
+models=("$root"/sram/*.v "$root"/tb/cells/*.v)
 if [ ${#models[@]} -eq 0 ]; then
-  echo "xcheck: FAIL, no SRAM models in $root/sram" >&2
+  echo "xcheck: FAIL, no SRAM or cell models in $root/sram and $root/tb/cells" >&2
   exit 2
 fi
 
@@ -38,7 +37,6 @@ list=$work/files.f
     [ "$file" = "$root/rtl/es_pkg.sv" ] || echo "$file"
   done
   printf '%s\n' "${models[@]}"
-  echo "$root/tb/cells/ICGx1_ASAP7_75t_L.v"
   echo "$root/tests/xcheck/xcheck_tb.sv"
 } > "$list"
 
