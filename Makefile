@@ -1,0 +1,110 @@
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+
+TOP := egress_shaper
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC := constraints/func.sdc
+CONFIG := signoff/$(TOP).toml
+PYTHON ?= python3
+
+design = $(shell $(PYTHON) -c 'import json; design = json.load(open("design.json")); print($(1))')
+RTL := $(call design," ".join(design["files"]))
+BENCH_TOP := $(call design,design["bench"]["top"])
+BENCH_FILES := $(call design," ".join(design["bench"]["files"]))
+FIRST_PERIOD := $(call design,design["clocks"][0]["period_ns"])
+MODELS := $(wildcard sram/*.v) $(wildcard tb/cells/*.v)
+
+LAYOUT_ENV := NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(FUNC_SDC)) OUT_DIR=$(abspath $(LAYOUT_DIR)) \
+	NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl $(wildcard flow/scan_swap.tcl flow/pdn.tcl)
+PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tcl)
+PLACED_DEF := $(LAYOUT_DIR)/2_place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
+
+.PHONY: all synth floorplan place cts bench model xcheck early equiv ci signoff clean
+
+all: place
+
+# A stage runs again only when the content of its inputs changes. Its stamp holds a hash of
+# the inputs and is written once the outputs exist.
+# $(call stage,NAME,INPUTS,OUTPUTS,COMMAND)
+define stage
+	@mkdir -p $(BUILD)/stamps
+	@sum=$$(sha256sum $(2) Makefile tools/tools.mk | sha256sum | cut -c1-64); \
+	if [ -f $(BUILD)/stamps/$(1) ] && [ "$$(cat $(BUILD)/stamps/$(1))" = "$$sum" ] && ls $(3) > /dev/null 2>&1; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(BUILD)/stamps/$(1); echo "$(1): running"; \
+		$(4) && ls $(3) > /dev/null && echo $$sum > $(BUILD)/stamps/$(1); \
+	fi
+endef
+
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	$(call stage,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl,$(NETLIST),\
+		$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; } && cat $(SYNTH_DIR)/reports/summary.txt)
+
+floorplan: synth
+	@mkdir -p $(LAYOUT_DIR)
+	$(call stage,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(LAYOUT_DIR)/1_floorplan.odb,\
+		$(LAYOUT_ENV) $(PNR) flow/floorplan.tcl > $(LAYOUT_DIR)/1_floorplan.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/1_floorplan.log; exit 1; })
+
+place: floorplan
+	$(call stage,place,$(LAYOUT_DIR)/1_floorplan.odb $(FUNC_SDC) $(PLACE_SCRIPTS),$(PLACED_DEF) $(PLACED_NETLIST),\
+		$(LAYOUT_ENV) $(PNR) flow/place.tcl > $(LAYOUT_DIR)/2_place.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/2_place.log; exit 1; })
+
+cts: place
+	$(call stage,cts,$(LAYOUT_DIR)/2_place.odb $(FUNC_SDC) flow/settings.tcl flow/cts.tcl,$(LAYOUT_DIR)/3_cts.odb,\
+		$(LAYOUT_ENV) $(PNR) flow/cts.tcl > $(LAYOUT_DIR)/3_cts.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/3_cts.log; exit 1; })
+
+bench:
+	@mkdir -p $(BUILD)/bench
+	@$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BUILD)/bench/runs.txt
+	@failed=0; number=0; \
+	while read -r run; do \
+		number=$$((number + 1)); log=$(BUILD)/bench/run$$number.log; \
+		$(SIM4) $(RTL) $(MODELS) $(BENCH_FILES) --top $(BENCH_TOP) $$run +period_ns=$(FIRST_PERIOD) > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass: $$run"; \
+		else echo "FAIL: $$run (exit $$status, $$log)"; failed=$$((failed + 1)); fi; \
+	done < $(BUILD)/bench/runs.txt; \
+	echo "$$((number - failed)) passed, $$failed failed"; \
+	[ $$number -gt 0 ] && [ $$failed -eq 0 ]
+
+model:
+	$(PYTHON) -m pytest -q model
+
+xcheck:
+	bash tests/xcheck/run.sh
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+
+equiv: place
+	$(call equivalence,$(BUILD)/equiv,$(PLACED_NETLIST),$(RTL),$(SYNTH_DIR)/stages)
+
+ci: tools-check
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_function
+	$(MAKE) model
+	$(MAKE) xcheck
+	$(MAKE) place
+	$(PYTHON) scripts/check_floorplan.py --layout-dir $(LAYOUT_DIR)
+	$(MAKE) early
+	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,crossings -D layout=$(LAYOUT_DIR)/2_place \
+		--out $(BUILD)/signoff/ci_layout
+	$(MAKE) equiv
+
+signoff: cts xcheck
+	$(PYTHON) scripts/check_floorplan.py --layout-dir $(LAYOUT_DIR)
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/stamps $(BUILD)/bench $(BUILD)/equiv
