@@ -178,7 +178,7 @@ module es_admission
   assign snap_cut = keep_trim & at_snap_end & !(v1_eop & eop_fits);
 
   // V2: cell write
-  assign store = active & !over_length & !link_error & (keep_full | (keep_trim & !past_snap_end));
+  assign store = active & !over_length & !link_error & !buffer_init & (keep_full | (keep_trim & !past_snap_end));
 
   always_comb begin
     if (snap_cut) begin
