@@ -1,0 +1,81 @@
+Runs
+====
+
+Every run that decided something, failed ones too. Slack is setup slack at
+the slow corner (SS, 0.63 V, 100 C) with the functional constraints, 5%
+derates and 21 ps of uncertainty. Until the clock tree is built, clocks are
+ideal and wires are estimated from placement, so placed figures are
+estimates. Area is standard-cell area without taps. Hold, overflow and DRC
+are given once the stage that measures them has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 10 12 12 8 8 8 8 14
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS ``clk_core`` (ps)
+     - WNS ``clk_mac`` (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um\ :sup:`2`)
+   * - P1
+     - before a5f618e
+     - placement
+     - -488
+     - -169
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P2
+     - before a5f618e
+     - placement
+     - +36
+     - +105
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - P3
+     - a5f618e
+     - placement
+     - -10.7
+     - +87.3
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P4
+     - a5f618e
+     - placement
+     - +44.7
+     - +127.5
+     - 0
+     - 
+     - 0 (probe)
+     - 
+     - 14,092
+   * - P5
+     - 5385d10
+     - placement
+     - +48.1
+     - +132.8
+     - 0
+     - 
+     - 
+     - 
+     - 14,083
+
+The records:
+
+- ``placement_first.rst``: runs P1 to P4, the first placements of the full
+  netlist.
+- ``clock_mux_consensus.rst``: run P5 and the early sign-off failure that
+  came before it.
