@@ -81,8 +81,10 @@
       "tb/egress_shaper_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -93,7 +95,8 @@
       "+test=reset_mac",
       "+test=reset_apb",
       "+test=fill",
-      "+test=overload",
+      "+test=overload +seed=1",
+      "+test=overload +seed=2",
       "+test=shaper"
     ]
   },

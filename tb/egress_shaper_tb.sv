@@ -763,8 +763,30 @@ module egress_shaper_tb;
     free_beats(egress_packet);
   endfunction
 
+  typedef struct packed {
+    bit sop;
+    bit eop;
+    logic [6:0] empty;
+    logic [3:0] port;
+    logic [63:0] timestamp;
+    logic [1023:0] data;
+  } egress_record_t;
+
+  bit vector_capture = 0;
+  egress_record_t vector_seen [$];
+
   function automatic void egress_beat();
+    egress_record_t record;
     last_egress_cycle = mac_cycle;
+    if (vector_capture) begin
+      record.sop = out_sop;
+      record.eop = out_eop;
+      record.empty = out_empty;
+      record.port = out_port;
+      record.timestamp = out_timestamp;
+      record.data = out_data;
+      vector_seen.push_back(record);
+    end
     if (out_sop === 1'b1) begin
       if (egress_open) begin
         error("out_sop while an egress packet is open");
@@ -897,6 +919,7 @@ module egress_shaper_tb;
   localparam int I_IDLE = 1;
   localparam int I_JUNK = 2;
   localparam int I_BEAT = 3;
+  localparam int I_RAW = 4;
 
   typedef struct packed {
     int kind;
@@ -908,6 +931,8 @@ module egress_shaper_tb;
     int verdict;
     bit sop;
     bit eop;
+    logic [63:0] timestamp;
+    logic [1023:0] data;
   } ingress_item_t;
 
   ingress_item_t ingress_queue [$];
@@ -954,6 +979,8 @@ module egress_shaper_tb;
     item.verdict = verdict;
     item.sop = sop;
     item.eop = eop;
+    item.timestamp = 0;
+    item.data = 0;
     ingress_queue.push_back(item);
     ingress_pushed++;
   endfunction
@@ -1031,6 +1058,8 @@ module egress_shaper_tb;
         end else if (item.kind == I_JUNK) begin
           for (int beat = 0; beat < item.length; beat++)
             present_beat(random_beat(), 0, chance(50), rand_range(0, 127), 0, 0);
+        end else if (item.kind == I_RAW) begin
+          present_beat(item.data, item.sop, item.eop, item.length, item.timestamp, item.port);
         end else if (item.kind == I_BEAT) begin
           timestamp_count++;
           present_beat(random_beat(), item.sop, item.eop, rand_range(0, 127), {timestamp_count, rand32()}, item.port);
@@ -1489,7 +1518,7 @@ module egress_shaper_tb;
     shaper_bytes.delete();
   endfunction
 
-  // traffic helpers
+  // traffic mixes
   function automatic int mixed_length();
     int pick = rand_range(0, 99);
     if (pick < 40)
@@ -1524,6 +1553,91 @@ module egress_shaper_tb;
     if (at_least ? value < limit : value > limit)
       error($sformatf("%s is %0.2f, the specification asks for %s %0.0f", name, value, at_least ? "at least" : "at most",
                       limit));
+  endtask
+
+  // reference model vectors: registers, ingress beats, the egress beats and counters they give
+  task automatic replay_vectors(string name);
+    int file;
+    int fields;
+    string line;
+    string kind;
+    logic [31:0] address;
+    logic [31:0] value;
+    bit sop;
+    bit eop;
+    logic [6:0] empty;
+    logic [3:0] port;
+    logic [63:0] timestamp;
+    logic [1023:0] data;
+    logic [31:0] wanted [12];
+    egress_record_t expected [$];
+    egress_record_t record;
+    logic [1023:0] mask;
+    file = $fopen(name, "r");
+    if (file == 0) begin
+      error($sformatf("cannot read %s", name));
+      return;
+    end
+    for (int index = 0; index < 1024; index++)
+      if ((is_core_config(12'(index * 4)) || is_mac_config(12'(index * 4))) &&
+          image_reg[index] !== reg_reset_value(12'(index * 4)))
+        reg_write(12'(index * 4), reg_reset_value(12'(index * 4)));
+    wait_config_idle();
+    snapshot(1, 1);
+    while ($fgets(line, file) > 0) begin
+      fields = $sscanf(line, "%s", kind);
+      if (fields < 1 || kind == "#")
+        continue;
+      if (kind == "reg") begin
+        fields = $sscanf(line, "%s %h %h", kind, address, value);
+        reg_write(12'(address), value);
+      end else if (kind == "in" || kind == "out") begin
+        fields = $sscanf(line, "%s %h %h %h %h %h %h", kind, sop, eop, empty, port, timestamp, data);
+        if (fields != 7)
+          error($sformatf("%s: cannot read the line %s", name, line));
+        if (kind == "in") begin
+          if (ingress_queue.size() == 0)
+            wait_config_idle();
+          push_item(I_RAW, int'(port), int'(empty), 0, 0, 0, -1, sop, eop);
+          ingress_queue[ingress_queue.size() - 1].timestamp = timestamp;
+          ingress_queue[ingress_queue.size() - 1].data = data;
+        end else begin
+          record.sop = sop;
+          record.eop = eop;
+          record.empty = empty;
+          record.port = port;
+          record.timestamp = timestamp;
+          record.data = data;
+          expected.push_back(record);
+        end
+      end else if (kind == "count") begin
+        fields = $sscanf(line, "%s %h %h %h %h %h %h %h %h %h %h %h %h", kind, wanted[0], wanted[1], wanted[2],
+                         wanted[3], wanted[4], wanted[5], wanted[6], wanted[7], wanted[8], wanted[9], wanted[10],
+                         wanted[11]);
+      end
+    end
+    $fclose(file);
+    vector_seen.delete();
+    vector_capture = 1;
+    drain();
+    vector_capture = 0;
+    if (vector_seen.size() != expected.size())
+      error($sformatf("%s: %0d egress beats, the reference model gives %0d", name, vector_seen.size(), expected.size()));
+    for (int index = 0; index < expected.size() && index < vector_seen.size(); index++) begin
+      // bytes after the trailer in the last beat are not specified
+      mask = expected[index].eop ? {1024{1'b1}} >> (8 * int'(expected[index].empty)) : {1024{1'b1}};
+      if (vector_seen[index].sop !== expected[index].sop || vector_seen[index].eop !== expected[index].eop ||
+          vector_seen[index].empty !== expected[index].empty || vector_seen[index].port !== expected[index].port ||
+          vector_seen[index].timestamp !== expected[index].timestamp ||
+          (vector_seen[index].data & mask) !== (expected[index].data & mask))
+        error($sformatf("%s: egress beat %0d differs from the reference model (timestamp %h)", name, index,
+                        expected[index].timestamp));
+    end
+    snapshot(0, 1);
+    for (int index = 0; index < 12; index++)
+      if (snap_value[index / 3][index % 3] !== wanted[index])
+        error($sformatf("%s: counter %0d reads %0d, the reference model gives %0d", name, index,
+                        snap_value[index / 3][index % 3], wanted[index]));
   endtask
 
   // sustained full-rate ingress from every port, egress at line rate
@@ -1630,6 +1744,10 @@ module egress_shaper_tb;
     end
     drain();
     snapshot(1, 1);
+    replay_vectors("tb/vectors/trailer_offsets.vec");
+    replay_vectors("tb/vectors/trim.vec");
+    replay_vectors("tb/vectors/drop.vec");
+    replay_vectors("tb/vectors/framing.vec");
   endtask
 
   // verdicts, framing faults and exact counters
@@ -2280,6 +2398,15 @@ module egress_shaper_tb;
     drain();
     snapshot(0, 1);
 
+    // the rate in use is still the one written before the reset
+    shaper_clear();
+    shaper_log = 1;
+    for (int index = 0; index < 12; index++)
+      send_packet(0, 512);
+    drain();
+    shaper_log = 0;
+    shaper_check(use_rate(), use_depth(), use_depth(), use_depth(), "rate kept through rst_apb_n");
+
     // the next core write loads the whole core image, the next mac write the mac image
     reg_write(A_SMOOTH, 32'h4);
     wait_config_idle();
@@ -2296,9 +2423,7 @@ module egress_shaper_tb;
       send_packet(index % 8, 256);
     drain();
     shaper_log = 0;
-    for (int index = 1; index < shaper_start.size(); index++)
-      if (shaper_start[index] != shaper_end[index - 1] + 1 && shaper_start[index] - shaper_end[index - 1] > 8)
-        error("packets are still held at the old rate after the mac configuration was written");
+    shaper_check(use_rate(), use_depth(), use_depth(), use_depth(), "mac image loaded after rst_apb_n");
     snapshot(0, 1);
 
     // even write count, a write during the reset and right after it
