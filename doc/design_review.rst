@@ -36,8 +36,9 @@ and rows S1 to S6 from the second.
      - high
      - The project's own single-port models (overwrite, read data unknown
        after a cycle without a read) are bound in every simulation.
-     - testbench run ``review`` (cell written, freed, rewritten with the
-       complement); four-state check after reset; netlist simulations
+     - testbench run ``trailer`` (260 packets alternating data and its
+       complement, so that every cell is written, freed and rewritten);
+       four-state check after reset
    * - P3
      - The verdict does not see the last two cycles' cells. With exactly 76
        free cells a single-beat packet followed by a maximum-length one
@@ -46,8 +47,10 @@ and rows S1 to S6 from the second.
      - high
      - Each verdict reserves two cells more than it needs and requires three
        free descriptors.
-     - testbench run ``review`` (egress on hold, 511 descriptors, then exactly
-       M free cells); counters equal the egress
+     - testbench run ``fill`` (egress on hold, 509 descriptors then
+       back-to-back single-beat packets; exactly 80, 78 and 77 free cells
+       then a single-beat and a maximum-length packet); counters equal the
+       egress
    * - P4
      - On a read slot the writer needs a cell outside the bank being read.
        When the last free cells sit in that bank, one beat has no legal bank
@@ -56,8 +59,9 @@ and rows S1 to S6 from the second.
      - Cells come from the permitted bank with the most free cells, and when
        the bank being read is the only one with free cells the writer takes
        the slot and the read is skipped.
-     - testbench run ``overload`` (constrained-random overload, low shaper
-       rate, no admitted beat lost)
+     - testbench runs ``overload`` with seeds 1 and 2 (random overload with
+       framing faults; always-trim classes that keep 2 to 4 cells free while
+       the egress reads every cycle); no admitted beat lost
    * - P5
      - The shaper decided a start at the egress FIFO but charged bytes as
        beats left, two or three ``clk_mac`` cycles later, so at a low rate
@@ -65,7 +69,9 @@ and rows S1 to S6 from the second.
      - medium
      - The whole egress length (stored bytes plus 16) is charged as the packet
        starts.
-     - testbench run ``shaper`` (bytes in every window within the burst bound)
+     - testbench run ``shaper`` (every start against a token-bucket model,
+       bytes in every window within the burst bound, eight rate and depth
+       pairs)
    * - P6
      - The egress FIFO's pointers were in two reset domains, so after one
        fast reset alone the reader saw more entries than the depth, or sent
@@ -74,8 +80,9 @@ and rows S1 to S6 from the second.
      - Either fast-domain reset clears both pointers and the egress packet
        state, and after a ``clk_mac`` reset the read engine discards up to
        the next packet start.
-     - testbench run ``resets`` (each fast reset with 0 to 4 beats in the
-       FIFO, no beat without a start and no repeat)
+     - testbench runs ``reset_core`` and ``reset_mac`` (each fast reset
+       with 0 to 4 beats in the FIFO, no beat without a start and no
+       repeat)
    * - P7
      - The ends of each configuration handshake were in different resets, so
        after ``rst_apb_n`` alone the fast side loaded reset values or not
@@ -85,8 +92,9 @@ and rows S1 to S6 from the second.
      - Either end's reset clears both ends of every handshake, a fast domain
        reloads its configuration after its reset, and an access to a domain
        in reset ends with ``apb_pslverr``.
-     - testbench run ``resets`` (odd and even write counts, writes during and
-       right after each reset, readback against behaviour)
+     - testbench runs ``reset_core``, ``reset_mac`` and ``reset_apb`` (one
+       or two writes before each reset, writes during and right after it,
+       readback against the configuration in use)
    * - P8
      - Eight facing pairs with 6 um channels and two 28 um bands used 371.5 of
        372 um, with no room for halos or a clock channel.
@@ -130,8 +138,8 @@ and rows S1 to S6 from the second.
      - high
      - A two-entry write queue for each link macro; a link read that matches
        a queued entry takes it.
-     - RTL assertion that no link queue overflows; runs ``workload`` and
-       ``overload``
+     - RTL assertion that no link queue overflows, in every run; runs
+       ``workload`` and ``overload``
    * - S2
      - A ``clk_core`` reset cleared the egress packet state, so a started
        packet could not be ended with a truncated trailer and the MAC saw a
@@ -140,7 +148,9 @@ and rows S1 to S6 from the second.
      - A ``clk_core`` reset clears only the egress FIFO pointers. The output
        registers, the open-packet state and the trailer fields stay until the
        truncated end beat is accepted. Only a ``clk_mac`` reset clears them.
-     - testbench run ``resets``
+     - testbench run ``reset_core`` (a packet held at a stalled port: the
+       waiting beat is sent, then a truncated trailer with its own
+       ``out_eop``)
    * - S3
      - A fast-domain reset shorter than a ``pclk`` cycle was missed by the
        APB side, so no reload started and traffic ran on reset-value
@@ -149,7 +159,9 @@ and rows S1 to S6 from the second.
      - Each fast reset is captured in ``pclk`` by an asynchronously asserted
        synchronizer. ``in_ready`` stays low after a ``clk_core`` reset, and
        packet starts wait after a ``clk_mac`` reset, until the reload ends.
-     - testbench run ``resets`` (a reset shorter than one ``pclk`` cycle)
+     - testbench runs ``reset_core`` and ``reset_mac`` (a reset of 3 ns,
+       shorter than one ``pclk`` cycle, then traffic on the configuration
+       written before it)
    * - S4
      - Link parity was stored but no response was defined, so a flipped
        next-cell bit would send another packet's bytes and corrupt the free
@@ -158,8 +170,8 @@ and rows S1 to S6 from the second.
      - On a parity error the link is not followed, the packet ends as
        truncated, ``STATUS.link_error`` is set and the buffer is initialised
        again.
-     - not yet tested (the testbench cannot flip a stored bit without
-       reaching inside the design)
+     - not tested: the testbench cannot flip a stored bit from the ports,
+       and coverage shows the parity-error paths unreached
    * - S5
      - The rest of an input packet cut by a ``clk_core`` reset had no defined
        treatment, so its last beat could publish a descriptor without a head
@@ -167,10 +179,12 @@ and rows S1 to S6 from the second.
      - medium
      - After a ``clk_core`` reset beats are accepted and discarded until the
        first ``in_sop``, with no cell, descriptor or count.
-     - testbench run ``resets``
+     - testbench run ``reset_core`` (beats before the next ``in_sop`` after
+       the reset are discarded)
    * - S6
      - A short packet with a trim verdict could be counted as trimmed or as
        admitted.
      - medium
      - A packet is counted and flagged as trimmed only if bytes were removed.
-     - testbench run ``counts``
+     - testbench run ``admission`` (trim verdicts on packets shorter than,
+       equal to and longer than the snap length)
