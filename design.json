@@ -84,7 +84,7 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 8,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -351,7 +351,8 @@ flight. A new value is in use in ``clk_core`` or ``clk_mac`` about three
 cycles of that clock after the access completes.
 
 ``OCCUPANCY`` counts the cells and descriptors not yet returned. A packet
-being read holds its cells but no longer its descriptor, and after the buffer
+being read holds the cells not yet read but no longer its descriptor, and
+after the buffer
 up to five single-beat packets can wait in the egress (four FIFO entries and
 the head register), so with the egress held the two counts may differ.
 

@@ -1014,9 +1014,16 @@ module egress_shaper_tb;
   endtask
 
   bit ingress_gap = 0;
+  int ingress_phase = -1;
 
   task automatic present_beat(logic [1023:0] data, bit sop, bit eop, int empty, logic [63:0] timestamp, int port);
     bit accepted;
+    // with a phase set, every beat is offered on a clk_core edge of that parity
+    if (ingress_phase >= 0 && (core_cycle + 1) % 2 != longint'(ingress_phase)) begin
+      drive_idle();
+      @(posedge clk_core);
+      #(core_skew);
+    end
     in_valid = 1'b1;
     in_data = data;
     in_sop = sop;
@@ -1819,6 +1826,16 @@ module egress_shaper_tb;
     send_beat(1, 1, 12);
     send_junk(1);
     idle(5);
+
+    // over-length packet dropped with the ingress quiet
+    // The cells it takes last held maximum-length packets, and its chain is freed before another beat arrives.
+    for (int index = 0; index < 3; index++)
+      send_packet(0, MAX_LENGTH);
+    idle(600);
+    send_packet(0, 10000);
+    idle(400);
+
+    // mixed lengths, gaps and junk
     for (int index = 0; index < 40; index++) begin
       send_packet(rand_range(0, 15), rand_range(1, 3000), 20);
       if (chance(20))
@@ -1904,6 +1921,30 @@ module egress_shaper_tb;
       wait_config_idle();
       idle(100);
     end
+    snapshot(0, 1);
+
+    // weights 1 and 2 with 256 cells held, trim threshold one cell below the used cells
+    reg_write(A_SMOOTH, 1);
+    set_class(3, 2047, 2047);
+    reg_write(A_MAC_CTRL, 32'h1);
+    wait_config_idle();
+    for (int index = 0; index < 32; index++)
+      send_packet(8, 1024);
+    for (int weight = 1; weight <= 2; weight++) begin
+      reg_write(A_SMOOTH, 32'(weight));
+      wait_config_idle();
+      idle(200);
+      read_occupancy(cells, descriptors);
+      set_class(3, cells - 1, 2047);
+      wait_config_idle();
+      send_packet(3, 3000, 0, 0, 0, V_TRIM);
+      idle(40);
+      send_packet(7, 2000, 0, 0, 0, V_TRIM);
+      idle(40);
+    end
+    set_class(3, 2047, 2047);
+    reg_write(A_MAC_CTRL, 32'h0);
+    drain();
     snapshot(0, 1);
 
     // smoothing weight 15: the used cells are seen slowly
@@ -2558,6 +2599,29 @@ module egress_shaper_tb;
     reg_write(A_MAC_CTRL, 32'h0);
     drain();
     snapshot(0, 1);
+
+    // bank being read as the last with free cells
+    // With the egress held, the buffer read waits on one cell. Beats are written every other clk_core cycle, on one
+    // phase and then the other, so that in one pass every write meets that read and the other banks empty first.
+    for (int phase = 0; phase < 2; phase++) begin
+      reg_write(A_MAC_CTRL, 32'h1);
+      wait_config_idle();
+      core_sync();
+      send_packet(rand_range(0, 15), 2048);
+      idle(40);
+      ingress_phase = phase;
+      for (int index = 0; index < 100; index++)
+        send_packet(rand_range(0, 15), 1024 - rand_range(0, 127));
+      ingress_phase = -1;
+      idle(20);
+      read_occupancy(cells, descriptors);
+      if (cells < 805 || cells > 816 || descriptors < 100 || descriptors > 101)
+        error($sformatf("OCCUPANCY shows %0d cells and %0d descriptors with 816 cells in 101 packets held", cells,
+                        descriptors));
+      reg_write(A_MAC_CTRL, 32'h0);
+      drain();
+      snapshot(0, 1);
+    end
   endtask
 
   // constrained-random overload with a slow shaper
