@@ -372,6 +372,43 @@ bank count.
      - about 24,600
      - about 80,000
 
+The first synthesis at full size set the bank count. The same RTL was
+synthesized at the slow corner with 4 banks and, for the record, with 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_BANKS``
+     - Cells
+     - SRAMs
+     - Flops
+     - Clock gates
+     - Cell area (um\ :sup:`2`)
+   * - 4 (run P5)
+     - 62,644
+     - 40
+     - 26,524
+     - 1,116
+     - 11,297
+   * - 2
+     - 52,131
+     - 22
+     - 22,082
+     - 600
+     - 9,201
+
+Two banks take 17% off the synthesized cells, not the third that was
+expected, because the free lists are the main part that scales and the
+1,024-bit pipeline registers do not. ``NUM_BANKS`` is therefore 4, which
+gives the 40 SRAMs and comes nearest the planned size: placement with scan,
+taps aside, holds 70,279 cells (run P5), before the clock tree and hold
+repair add theirs. The flop count is about 1,900 over the plan's 24,600,
+mostly in the free lists (8,200 flops in 4 x 256 entries of 8 bits), the
+three 1,024-bit admission stages and the egress FIFO's head register. At
+66% starting utilization the core is 375.8 x 252.7 um (94,982
+um\ :sup:`2`, ratio 1.49), which the floorplan stage derives from the
+netlist and the macros' LEF views.
+
 Hold-fix buffers are held under 7% of the standard-cell area. Hold is fixed
 with the PDK's HB delay cells, and the hold area is budgeted by interface:
 SRAM inputs (about 4,900 pins), ingress inputs (1,100), transfers from
