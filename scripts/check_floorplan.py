@@ -392,7 +392,7 @@ def check_chains(design, masters, settings, chain_file, report):
             if component is None:
                 return net
             master_name = design["components"][component]["master"]
-            if not master_name.startswith(("BUF", "INV", "HB")):
+            if not master_name.startswith(("BUF", "INV", "HB", "CKINV")):
                 return net
             inputs = list(driver_inputs(component))
             if len(inputs) != 1:
