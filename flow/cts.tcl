@@ -1,0 +1,519 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+
+# corners
+# Setup is repaired at the slow corner and hold at the fast one. The macros
+# have one typical view, which serves both.
+define_corners ss ff
+proc corner_libraries {corner} {
+  lmap lib $::lib_files {string map [list _SS_ _[string toupper $corner]_] $lib}
+}
+foreach corner {ss ff} {
+  foreach lib [corner_libraries $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $out_dir/2_place.odb
+read_sdc -mode func $sdc_file
+set_layer_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# clock wires
+# estimated on M5, which has a third of the resistance that the platform
+# assumes for clock wires
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# roots
+# every functional clock enters through its clock-mux wrapper, whose output
+# net is the root of the tree
+set clock_ports {clk_core clk_mac pclk}
+set root_nets [dict create]
+set clock_muxes [dict create]
+foreach port $clock_ports {
+  set loads {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    lappend loads [$iterm getInst]
+  }
+  set loads [lsort -unique $loads]
+  if {[llength $loads] != 1} {
+    error "$port drives [llength $loads] cells, not one clock mux"
+  }
+  set mux [lindex $loads 0]
+  dict set clock_muxes $port $mux
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set root_nets $port [$iterm getNet]
+    }
+  }
+  puts "clock root of $port: [$mux getName] ([[$mux getMaster] getName]), net [[dict get $root_nets $port] getName]"
+}
+
+# sram clock pins
+# The tree builder puts macros on a tree of their own, far ahead of the
+# registers. Their clock pins are taken off the root here and hung on the
+# register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] ne [dict get $root_nets clk_core]} {
+    error "[$inst getName] has no clock pin on the clk_core root"
+  }
+  $pin disconnect
+  lappend srams $inst
+}
+puts "[llength $srams] sram clock pins taken off the clk_core root"
+
+# clock gate copies
+# A gate that clocks a large bank sits levels above its registers, so its
+# enable has to settle that much earlier than the registers' own data. A gate
+# with more than gate_bank_limit registers is copied, and each copy takes a
+# compact group of them by location.
+set gate_bank_limit 40
+
+proc split_bank {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_bank [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_bank [lrange $sorted $half end] $limit]]
+}
+
+set gate_copies 0
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= $gate_bank_limit} {
+    continue
+  }
+  incr split_gates
+  set groups [split_bank $sinks $gate_bank_limit]
+  set base [string map {. _ \\ {} [ _ ] _} [$gate getName]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] "${base}_copy$index"]
+    set copy_net [odb::dbNet_create $block "${base}_copy${index}_gclk"]
+    $copy_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts "clock gates over $gate_bank_limit registers: $split_gates, copies added: $gate_copies"
+global_connect
+detailed_placement
+
+# enable nets of the copies
+estimate_parasitics -placement
+repair_design
+
+# clock tree
+# A tighter skew bound only pads the early branches, which put the insertion
+# delay 15 to 20 ps higher with no fewer hold cells. The wire from each
+# clock pin to its mux is left to the pin's driver, since the builder would
+# buffer it at the mux end and add two stages to every register's insertion
+# delay and to the spread between early and late.
+set clock_max_skew 60
+set_cts_config -skip_nets $clock_ports
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_max_skew
+report_cts
+
+# arrival of the rising clock edge at a pin, midway between early and late
+proc clock_arrival {pin clock scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# mean arrival at the registers of a clock, macros and clock gates left out
+proc register_mean {clock scene} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [clock_arrival $pin $clock $scene]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# clock wires on global routes
+# Placement estimates put the leaves and the long macro clock nets 20 to
+# 60 ps off what extraction gives after routing, while global routes come
+# within about 10 ps, so the tree is finished on them. These routes serve
+# the estimates only, and the route stage routes afresh.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# slow clock cells
+# A buffer or gate whose load came out heavier than the builder planned is
+# sized up until its edge is sharp again. This takes most of the late tail
+# of the registers.
+set clock_slew_limit 35.0
+set cell_sizes {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+set resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || \
+        ![regexp {^((BUF|ICG)x[0-9f]+)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size kind flavour]} {
+      continue
+    }
+    set sizes [dict get $cell_sizes $kind]
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set index [lsearch -exact $sizes $size]
+    while {[get_property $pin slew_max] > $clock_slew_limit && $index < [llength $sizes] - 1} {
+      incr index
+      replace_cell [get_cells [$inst getName]] [lindex $sizes $index]_ASAP7_75t_$flavour
+      incr resized
+    }
+  }
+}
+puts "clock cells sized up for slew: $resized steps"
+
+# tree alignment
+# clk_mac is brought to the clk_core mean, since every transfer between them
+# carries the difference. So is pclk, although asynchronous, because scan_clk
+# drives all three trees in scan shift and every path between them would
+# need hold cells there. Delay goes in at the root, a buffer at a time.
+set align_buffer_master BUFx4f_ASAP7_75t_SL
+set align_step 22.0
+set core_mean_ss [register_mean clk_core ss]
+foreach clock {clk_mac pclk} {
+  lassign [[dict get $clock_muxes $clock] getLocation] x y
+  set index 0
+  while {1} {
+    set lag [expr {$core_mean_ss - [register_mean $clock ss]}]
+    if {$lag < $align_step / 2 || $index >= 8} {
+      break
+    }
+    incr index
+    set root [dict get $root_nets $clock]
+    global_route -start_incremental
+    insert_buffer -buffer_cell $align_buffer_master -net [$root getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${clock}_align -net_name ${clock}_align
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  puts [format "%s: %d alignment buffers, %.1f ps behind the clk_core mean at ss" $clock $index $lag]
+}
+
+# register tree of clk_core
+# nets reached from the root through buffers and an even number of
+# inverters, clock gates excluded
+set tree_nets {}
+set frontier [list [dict get $root_nets clk_core] 0]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach {net inverted} $frontier {
+    if {!$inverted} {
+      lappend tree_nets $net
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName] -> kind]} {
+        lappend next [[$inst findITerm Y] getNet] [expr {$kind eq "BUF" ? $inverted : !$inverted}]
+      }
+    }
+  }
+  set frontier $next
+}
+
+# hanging on the register tree
+# A clock pin is moved to the register tree net that brings its sinks to
+# the aimed lead over the clk_core register mean at both corners. The delay
+# from net to sinks is learnt from each try, and the aim moves earlier where
+# the fast corner falls short, since long wires do not scale with the
+# corners. Each try is routed, so that the estimate holds.
+set core_mean [dict create]
+foreach scene {ss ff} {
+  dict set core_mean $scene [register_mean clk_core $scene]
+}
+puts [format "clk_core register mean on global routes: ss %.1f ps, ff %.1f ps" \
+  [dict get $core_mean ss] [dict get $core_mean ff]]
+
+set drivers {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set arrival [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] clk_core ss]
+      if {$arrival ne ""} {
+        lassign [$iterm getAvgXY] found x y
+        lappend drivers [list $net $arrival [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+      }
+    }
+  }
+}
+
+proc sink_leads {sinks} {
+  set leads [dict create]
+  foreach scene {ss ff} {
+    set total 0.0
+    foreach pin $sinks {
+      set total [expr {$total + [clock_arrival $pin clk_core $scene]}]
+    }
+    dict set leads $scene [expr {[dict get $::core_mean $scene] - $total / [llength $sinks]}]
+  }
+  return $leads
+}
+
+proc connect_routed {input net} {
+  global_route -start_incremental
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+proc hang_on_tree {input sinks aim window tries radius} {
+  lassign $window low high
+  lassign [[$input getInst] getLocation] input_x input_y
+  set input_x [expr {$input_x / double($::dbu)}]
+  set input_y [expr {$input_y / double($::dbu)}]
+  set offset 40.0
+  set tried {}
+  set best {}
+  set best_miss 1e9
+  if {[$input getNet] ne "NULL"} {
+    set start [$input getNet]
+    lappend tried [$start getName]
+    set leads [sink_leads $sinks]
+    set best [list $start $leads]
+    set best_miss [expr {max(0.0, $low - [dict get $leads ss], [dict get $leads ss] - $high) + \
+      max(0.0, $low - [dict get $leads ff], [dict get $leads ff] - $high)}]
+    foreach driver $::drivers {
+      if {[lindex $driver 0] eq $start} {
+        set offset [expr {[dict get $::core_mean ss] - [dict get $leads ss] - [lindex $driver 1]}]
+      }
+    }
+  }
+  for {set try 0} {$try < $tries && $best_miss > 0.0} {incr try} {
+    set choice {}
+    set choice_cost 1e9
+    foreach driver $::drivers {
+      lassign $driver net arrival x y
+      set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
+      if {$distance > $radius || [$net getName] in $tried} {
+        continue
+      }
+      set cost [expr {abs($arrival + $offset - [dict get $::core_mean ss] + $aim) + 0.05 * $distance}]
+      if {$cost < $choice_cost} {
+        set choice_cost $cost
+        set choice $driver
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    lassign $choice net arrival
+    lappend tried [$net getName]
+    connect_routed $input $net
+    set leads [sink_leads $sinks]
+    set offset [expr {[dict get $::core_mean ss] - [dict get $leads ss] - $arrival}]
+    set miss 0.0
+    foreach scene {ss ff} {
+      set lead [dict get $leads $scene]
+      set miss [expr {$miss + max(0.0, $low - $lead, $lead - $high)}]
+    }
+    set aim [expr {$aim + max(0.0, $low - [dict get $leads ff]) - max(0.0, [dict get $leads ss] - $high)}]
+    set aim [expr {min(max($aim, $low), $high)}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set best [list $net $leads]
+    }
+  }
+  if {$best eq ""} {
+    error "no register tree net within $radius um of [[$input getInst] getName]"
+  }
+  lassign $best net leads
+  if {[$input getNet] ne $net} {
+    connect_routed $input $net
+  }
+  return $best
+}
+
+# sram clock buffers
+# Each macro gets a buffer at the mouth of its pin channel, hung where the
+# pin is 10 to 40 ps ahead of the register mean. The early edge spends setup
+# margin on the macro inputs for hold.
+set sram_buffer_master BUFx6f_ASAP7_75t_SL
+set sram_lead 25.0
+set sram_lead_window {15.0 35.0}
+set search_radius 120.0
+set search_tries 12
+set core_box [$block getCoreArea]
+set row_height_dbu [expr {round($row_height * $dbu)}]
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+foreach sram $srams {
+  set name [$sram getName]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$sram getBBox]
+  set below [expr {[$box yMin] - $halo_dbu - $row_height_dbu}]
+  set above [expr {[$box yMax] + $halo_dbu}]
+  if {$below < [$core_box yMin]} {
+    set buffer_y $above
+  } elseif {$above + $row_height_dbu > [$core_box yMax]} {
+    set buffer_y $below
+  } else {
+    set buffer_y [expr {abs($pin_y - $above) < abs($pin_y - $below) ? $above : $below}]
+  }
+  set buffer_name "[string map {. _ \\ {} [ _ ] _} $name]_clock_buffer"
+  global_route -start_incremental
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer_master] $buffer_name]
+  $buffer setLocation $pin_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  global_route -end_incremental
+  lassign [hang_on_tree [$buffer findITerm A] [get_pins "$name/clk"] $sram_lead $sram_lead_window \
+    $search_tries $search_radius] net leads
+  puts [format "%-70s on %-28s lead ss %5.1f ff %5.1f ps" $name [$net getName] [dict get $leads ss] [dict get $leads ff]]
+}
+
+estimate_parasitics -placement
+global_connect
+write_db $out_dir/3_1_tree.odb
+
+# constraints after the tree
+# Port budgets count from the mean arrival at the registers, which is known
+# only now. Scan shift joins for hold repair, and its scenes are made before
+# its constraints, which need them to find the mean.
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+set_mode shift
+foreach corner {ss ff} {
+  define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+}
+set shift_sdc_file [env_or SHIFT_SDC $repo_dir/constraints/shift.sdc]
+read_sdc -mode shift $shift_sdc_file
+set_mode func
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup
+write_db $out_dir/3_2_setup.odb
+
+# hold repair
+# The HB delay cells that the platform bars are freed, since a buffer chain
+# costs several times their area for the same delay. HB4xp67 stays barred,
+# because its output slew passes the library limit at the slow corner. Ends
+# that meet the margin get no padding of their own, and the repair on global
+# routes takes up what routing changes.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+set hold_margin 5
+unset_dont_use $hold_cells
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
+write_db $out_dir/3_3_hold.odb
+
+# legal placement
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+file mkdir $out_dir/reports
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $tap_master} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before_hold [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+puts [format "hold repair added %d cells, %.1f um2, %.2f%% of the standard cell area (%.1f um2)" \
+  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+
+foreach scene {ss ff shift_ss shift_ff} {
+  puts "scene $scene"
+  report_checks -path_delay max -scenes $scene -group_path_count 3 -format end -digits 1
+  report_checks -path_delay min -scenes $scene -group_path_count 3 -format end -digits 1
+}
+report_tns -digits 1
+report_tns -min -digits 1
+report_clock_latency -digits 1
+report_checks -path_delay max -scenes ss -group_path_count 100 -endpoint_path_count 1 -format end -digits 1 \
+  > $out_dir/reports/3_cts_setup.rpt
+report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -format end -digits 1 \
+  > $out_dir/reports/3_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_cell_usage
+
+save_stage 3_cts
