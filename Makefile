@@ -10,6 +10,8 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC := constraints/func.sdc
 CONFIG := signoff/$(TOP).toml
 PYTHON ?= python3
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
 
 design = $(shell $(PYTHON) -c 'import json; design = json.load(open("design.json")); print($(1))')
 RTL := $(call design," ".join(design["files"]))
@@ -18,14 +20,15 @@ BENCH_FILES := $(call design," ".join(design["bench"]["files"]))
 FIRST_PERIOD := $(call design,design["clocks"][0]["period_ns"])
 MODELS := $(wildcard sram/*.v) $(wildcard tb/cells/*.v)
 
-LAYOUT_ENV := NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(FUNC_SDC)) OUT_DIR=$(abspath $(LAYOUT_DIR)) \
-	NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+SHIFT_SDC := constraints/shift.sdc
+LAYOUT_ENV := NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(FUNC_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+	OUT_DIR=$(abspath $(LAYOUT_DIR)) NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl $(wildcard flow/scan_swap.tcl flow/pdn.tcl)
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tcl)
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
-.PHONY: all synth floorplan place cts bench model xcheck early equiv ci signoff clean
+.PHONY: all synth floorplan place cts route gds clock-report bench model xcheck early equiv ci signoff clean
 
 all: place
 
@@ -61,9 +64,23 @@ place: floorplan
 		|| { tail -20 $(LAYOUT_DIR)/2_place.log; exit 1; })
 
 cts: place
-	$(call stage,cts,$(LAYOUT_DIR)/2_place.odb $(FUNC_SDC) flow/settings.tcl flow/cts.tcl,$(LAYOUT_DIR)/3_cts.odb,\
+	$(call stage,cts,$(LAYOUT_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/cts.tcl,$(LAYOUT_DIR)/3_cts.odb,\
 		$(LAYOUT_ENV) $(PNR) flow/cts.tcl > $(LAYOUT_DIR)/3_cts.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/3_cts.log; exit 1; })
+
+ROUTED := $(LAYOUT_DIR)/$(TOP)
+route: cts
+	$(call stage,route,$(LAYOUT_DIR)/3_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/route.tcl,$(ROUTED).def $(ROUTED).v,\
+		$(LAYOUT_ENV) $(PNR) flow/route.tcl > $(LAYOUT_DIR)/4_route.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/4_route.log; exit 1; })
+
+gds: route
+	$(call stage,gds,$(ROUTED).def flow/finish.py,$(ROUTED).gds,\
+		$(PYTHON_EXE) flow/finish.py --def $(ROUTED).def --gds $(ROUTED).gds > $(LAYOUT_DIR)/5_gds.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/5_gds.log; exit 1; })
+
+clock-report: route
+	CLOCK_DEF=$(ROUTED).def OUT_DIR=$(abspath $(LAYOUT_DIR)) $(OPENROAD) -exit scripts/clock_report.tcl
 
 bench:
 	@mkdir -p $(BUILD)/bench
@@ -88,22 +105,23 @@ xcheck:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
-equiv: place
-	$(call equivalence,$(BUILD)/equiv,$(PLACED_NETLIST),$(RTL),$(SYNTH_DIR)/stages)
+equiv: route
+	$(call equivalence,$(BUILD)/equiv,$(ROUTED).v,$(RTL),$(SYNTH_DIR)/stages)
 
 ci: tools-check
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) model
 	$(MAKE) xcheck
-	$(MAKE) place
+	$(MAKE) route
 	$(PYTHON) scripts/check_floorplan.py --layout-dir $(LAYOUT_DIR)
 	$(MAKE) early
-	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,crossings -D layout=$(LAYOUT_DIR)/2_place \
+	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,crossings,routing,slack -D layout=$(ROUTED) \
 		--out $(BUILD)/signoff/ci_layout
 	$(MAKE) equiv
 
-signoff: cts xcheck
+signoff: gds xcheck
 	$(PYTHON) scripts/check_floorplan.py --layout-dir $(LAYOUT_DIR)
+	$(MAKE) clock-report
 	$(SIGNOFF) run $(CONFIG)
 
 clean:

@@ -75,7 +75,22 @@ report_worst_slack -min -digits 1
 check_antennas -report_file $out_dir/reports/4_2_antenna.rpt
 
 # detailed route
+# The router stops once its violation count no longer falls, and a further
+# call that goes on from the wires it left has cleared the rest (54 shorts
+# on M6 beside the central macros in one run), so it is called again while
+# its report still lists violations.
+proc route_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 detailed_route -output_drc $out_dir/reports/4_3_route_drc.rpt -verbose 1
+for {set round 1} {$round <= 3 && [route_violations $out_dir/reports/4_3_route_drc.rpt] > 0} {incr round} {
+  puts "detailed route round [expr {$round + 1}]"
+  detailed_route -output_drc $out_dir/reports/4_3_route_drc.rpt -verbose 1
+}
 write_db $out_dir/4_3_detail.odb
 
 # fill

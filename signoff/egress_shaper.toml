@@ -96,3 +96,9 @@ scheme = "reset"
 from = ["rst_core_n", "rst_mac_n", "rst_apb_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a reset synchronizer in every domain that reads it"
+
+# APB inputs that no register uses
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the protection type is not decoded, and no register has a bit above 26"
