@@ -72,6 +72,16 @@ are given once the stage that measures them has run.
      - 
      - 
      - 14,083
+   * - P6
+     - 84f6c8a
+     - routed, whole sign-off
+     - -7.0
+     - met
+     - -10.3
+     - -2.6 (shift, FF)
+     - 0
+     - 0
+     - 16,192
 
 The records:
 
@@ -79,3 +89,9 @@ The records:
   netlist.
 - ``clock_mux_consensus.rst``: run P5 and the early sign-off failure that
   came before it.
+- ``routed_first.rst``: run P6, the first clock tree, routing, GDS and
+  whole sign-off run, with its report excerpts.
+
+From P6 on, slack is the sign-off command's, on extracted parasitics in
+every mode and corner, and TNS is the setup total of the missing
+endpoints.
