@@ -97,7 +97,22 @@ Figures
    * - Static IR drop
      - VDD 4.4%, VSS 4.0%
 
-Not run or not finished when this record was written: the routing, DRC,
-gate-level simulation, clock, constraint and exception checks of the whole
-run, and any scan-shift simulation. The pending list carries every miss
-above.
+The rest of the whole run, which ended after 75 minutes:
+
+.. code-block:: text
+
+   PASS  gatesim, clocks, constrained, sdc, exceptions, routing, mutants, goals
+   OPEN  drc          3 of 5 items passed
+         fail rule/M6.W.2: 1048 of 'Max. vertical width of M6 : 640nm' at (24.25, 70.66) ...
+         fail rule/V7.M7.EN.1: 163 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (332.05, 109.24) ...
+   OPEN  structure    5 of 6 items passed
+         fail unread_input: apb_pprot[0], apb_pprot[1], apb_pprot[2], apb_pwdata[27], apb_pwdata[28] and 3 more
+   OPEN  record       runs/signoff.csv has no row for egress_shaper
+
+The deck ran on 203 of the die's 1,014 windows. Both DRC rules are broken by
+the power grid, not by signal routing. The unread inputs are the protection
+type, which the interface specification does not decode, and data bits that
+no register has; they are now listed with that reason, and the structure
+check passes 7 of 7 on its own. Power on the workload is 359 mW. A
+scan-shift simulation through the chains has not been written. The pending
+list carries every miss above.
