@@ -28,7 +28,7 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tc
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
-.PHONY: all synth floorplan place cts route gds clock-report bench model xcheck early equiv ci signoff clean
+.PHONY: all synth floorplan place cts route gds clock-report bench model xcheck early equiv equiv-routed ci signoff clean
 
 all: place
 
@@ -105,8 +105,11 @@ xcheck:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
-equiv: route
-	$(call equivalence,$(BUILD)/equiv,$(ROUTED).v,$(RTL),$(SYNTH_DIR)/stages)
+equiv: place
+	$(call equivalence,$(BUILD)/equiv,$(PLACED_NETLIST),$(RTL),$(SYNTH_DIR)/stages)
+
+equiv-routed: route
+	$(call equivalence,$(BUILD)/equiv_routed,$(ROUTED).v,$(RTL),$(SYNTH_DIR)/stages)
 
 ci: tools-check
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
