@@ -149,11 +149,16 @@ repair_design
 # delay 15 to 20 ps higher with no fewer hold cells. The wire from each
 # clock pin to its mux is left to the pin's driver, since the builder would
 # buffer it at the mux end and add two stages to every register's insertion
-# delay and to the spread between early and late.
+# delay and to the spread between early and late. The builder copies no
+# gates, since copies of a clock mux all load the clock port. The tree is
+# built from SLVT buffers: against the default list they cut the insertion
+# delay by about 70 ps and, with it, the spread that hold fixing pads.
 set clock_max_skew 60
 set_cts_config -skip_nets $clock_ports
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL
 report_cts
 
 # arrival of the rising clock edge at a pin, midway between early and late
@@ -435,6 +440,105 @@ foreach sram $srams {
 
 estimate_parasitics -placement
 global_connect
+
+# scan order by clock arrival
+# A scan hop into a flop that is clocked later than its source needs hold
+# cells in shift, and the hops between branches of different clock gates
+# took a third of all hold cells. Each chain keeps its flops, its first and
+# its last, and the rest are taken again in an order that steps to a flop of
+# the same or an earlier clock among the next ones along the placed order.
+set arrival_file $out_dir/3_scan_arrivals.tsv
+set order_file $out_dir/3_scan_order.txt
+set input [open $placed_chain_file]
+set output [open $arrival_file w]
+foreach line [split [read $input] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line chain position domain name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scan flop $name of chain $chain is not in the design"
+  }
+  lassign [$inst getLocation] x y
+  set arrival [clock_arrival [get_pins "$name/CLK"] $domain ff]
+  if {$arrival eq ""} {
+    error "no $domain arrival at $name"
+  }
+  puts $output [join [list $chain $position $domain $name [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] $arrival] "\t"]
+}
+close $input
+close $output
+exec python3 $flow_dir/scan_reorder.py $arrival_file $order_file >@ stdout
+
+proc scan_output_net {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan_output"]
+    [$inst findITerm QN] connect $net
+  }
+  return $net
+}
+
+# Buffers that served only an old hop are taken out, back to the first net
+# that still has other loads.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set previous {}
+set previous_chain -1
+set moved 0
+set old_nets {}
+global_route -start_incremental
+foreach line [split [exec cat $order_file] "\n"] {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign $line chain position domain name
+  set inst [$block findInst $name]
+  if {$chain == $previous_chain && $position > 0} {
+    set want [scan_output_net $previous]
+    set pin [$inst findITerm SI]
+    if {[$pin getNet] ne $want} {
+      lappend old_nets [[$pin getNet] getName]
+      $pin disconnect
+      $pin connect $want
+      incr moved
+    }
+  }
+  set previous $inst
+  set previous_chain $chain
+}
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unloaded $net
+  }
+}
+global_route -end_incremental
+file copy -force $order_file $chain_file
+puts "scan reorder moved $moved scan inputs"
+
+estimate_parasitics -placement
 write_db $out_dir/3_1_tree.odb
 
 # constraints after the tree
@@ -452,8 +556,10 @@ read_sdc -mode shift $shift_sdc_file
 set_mode func
 
 # setup repair
+# From the tree on, repairs rebuild no cones of logic, so that the routed
+# netlist stays within reach of the equivalence proof.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_remap
 write_db $out_dir/3_2_setup.odb
 
 # hold repair

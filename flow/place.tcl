@@ -18,6 +18,13 @@ global_placement -incremental -density $place_density
 # constraints, so its net is buffered only with -case_ports, and its fanout
 # limit makes the tree.
 remove_buffers
+
+# port buffers
+# Every input that switches meets a buffer at its pin, so that its outside
+# load is one known cell. Clock ports keep the path to their clock mux, and
+# ports under case analysis are left out by the command.
+buffer_ports -inputs -buffer_cell $port_buffer_master
+
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -case_ports -max_wire_length $max_wire_length

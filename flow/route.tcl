@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_remap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
@@ -93,6 +93,39 @@ for {set round 1} {$round <= 3 && [route_violations $out_dir/reports/4_3_route_d
 }
 write_db $out_dir/4_3_detail.odb
 
+# repair on extracted wires
+# Estimates on global routes leave a few picoseconds of setup and hold that
+# only extraction shows, so the routed design is repaired, routed again
+# where it changed, and extracted again, round by round. The margins cover
+# the distance to the sign-off timer seen on the first routed layout, and
+# only ends that miss the hold margin are padded.
+set routed_setup_margin 5
+set routed_hold_margin 5
+define_process_corner -ext_model_index 0 X
+set before_eco [dict create]
+foreach inst [$block getInsts] {
+  dict set before_eco [$inst getName] 1
+}
+file copy -force $out_dir/reports/4_3_route_drc.rpt $out_dir/reports/4_4_eco_drc.rpt
+unset_dont_use $hold_cells
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -repair_args [list -skip_remap] -hold_args [list -hold_missed_only] \
+  -route_args [list -output_drc $out_dir/reports/4_4_eco_drc.rpt]
+set_dont_use $hold_cells
+set eco_count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_eco [$inst getName]]} {
+    incr eco_count
+  }
+}
+puts "repair on extracted wires added $eco_count cells"
+for {set round 1} {$round <= 3 && [route_violations $out_dir/reports/4_4_eco_drc.rpt] > 0} {incr round} {
+  puts "detailed route after repair, round $round"
+  detailed_route -output_drc $out_dir/reports/4_4_eco_drc.rpt -verbose 1
+}
+write_db $out_dir/4_4_eco.odb
+
 # fill
 # Fill cells only, since decap cells placed after routing can break spacing
 # to the wires. Every flavour is offered, and each gap takes that of its
@@ -116,7 +149,6 @@ write_def $out_dir/$design_name.def
 write_verilog -remove_cells [list $tap_master {*}$fill_cells] $out_dir/$design_name.v
 
 # timing on extracted wires
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$design_name.spef
 read_spef $out_dir/$design_name.spef

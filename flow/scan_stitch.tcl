@@ -257,7 +257,7 @@ foreach chain $chains {
 # chain list
 # one line a flop, from scan_in to scan_out; every SDFH stage inverts, since
 # QN is its only output
-set file [open $chain_file w]
+set file [open $placed_chain_file w]
 puts $file "# chain position domain instance"
 set chain_index 0
 foreach chain $chains {
@@ -282,4 +282,4 @@ foreach domain [lsort [dict keys $domain_flops]] {
   puts [format "  %-9s %6d flops in %2d chains of %d to %d" $domain [llength [dict get $domain_flops $domain]] \
     [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
 }
-puts [format "  chain wire between flops %.0f um, list in %s" [expr {$wire_length / $dbu}] $chain_file]
+puts [format "  chain wire between flops %.0f um, list in %s" [expr {$wire_length / $dbu}] $placed_chain_file]

@@ -13,6 +13,7 @@ set design_name [env_or DESIGN egress_shaper]
 set netlist_file [env_or NETLIST $repo_dir/build/synth/egress_shaper.v]
 set sdc_file [env_or SDC $repo_dir/constraints/func.sdc]
 set out_dir [env_or OUT_DIR $repo_dir/build/layout]
+set placed_chain_file $out_dir/2_place_chains.txt
 set chain_file [env_or CHAIN_FILE $out_dir/chains.txt]
 set thread_count [env_or NUM_THREADS 4]
 file mkdir $out_dir
@@ -84,6 +85,7 @@ set top_signal_layer M7
 # placement
 set place_density 0.72
 set max_wire_length 160
+set port_buffer_master BUFx2_ASAP7_75t_L
 set scan_enable_fanout 24
 
 # scan

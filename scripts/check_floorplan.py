@@ -496,14 +496,14 @@ def main():
     parser.add_argument("--layout-dir", default="build/layout")
     parser.add_argument("--floorplan", help="DEF of the floorplan, default LAYOUT_DIR/1_floorplan.def")
     parser.add_argument("--placed", help="DEF of the placed design, default LAYOUT_DIR/2_place.def")
-    parser.add_argument("--chains", help="chain list, default LAYOUT_DIR/chains.txt")
+    parser.add_argument("--chains", help="chain list of the placed design, default LAYOUT_DIR/2_place_chains.txt")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
     parser.add_argument("--platform-dir", default=os.environ.get("PLATFORM_DIR") or
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
     floorplan = arguments.floorplan or os.path.join(arguments.layout_dir, "1_floorplan.def")
     placed = arguments.placed or os.path.join(arguments.layout_dir, "2_place.def")
-    chain_file = arguments.chains or os.path.join(arguments.layout_dir, "chains.txt")
+    chain_file = arguments.chains or os.path.join(arguments.layout_dir, "2_place_chains.txt")
 
     report = Report()
     missing = [path for path in (arguments.settings, floorplan, placed) if not os.path.exists(path)]
