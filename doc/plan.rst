@@ -312,13 +312,54 @@ spacing on the trunks.
 Power grid
 ----------
 
-M1 and M2 carry the rails. M5 and M6 straps tie the rails to an M8 and M9
-mesh, which carries the current, and each macro's M4 supply pins are joined by
-M5 straps across it. Signals use M1 to M7 only. Static IR drop is held to 2%
-of each rail at the typical corner, with 4.0 mW for each 256x128 macro and
-2.0 mW for each 256x64 or 256x34 macro. Since a chip holds this block under
-its bump array, the analysis feeds each rail only at points on M9 where the
-bumps land, not along whole straps.
+M1 and M2 carry the rails. M5, M6 and M7 straps tie the rails to an M8 and
+M9 mesh, which carries the current, and each macro's M4 supply pins are joined
+by M5 straps across it. Each strap layer connects only to the layers next to
+it, because a via stack from M5 straight to M8 leaves M6 and M7 landing pads
+as tall as an M8 strap, which breaks the M6 width rule and the V7 enclosure
+rule. Signals use M1 to M7 only. Static IR drop is held to 2% of each rail at
+the typical corner, with 4.0 mW for each 256x128 macro and 2.0 mW for each
+256x64 or 256x34 macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+   * - M9
+     - vertical
+     - 1.6
+     - 5.4
+
+A chip holds this block under its bump array, so the analysis feeds each rail
+only where the bumps land, not along whole straps. The bumps stand on a 50 um
+grid from the die's corner, VDD and VSS alternating in both directions, and
+each has a 16 um square landing pad. A rail is fed at three points, 6 um
+apart, along each of its M9 straps that lies wholly under one of its pads.
+scripts/bump_points.py derives these points from the floorplan and prints them
+for the sign-off configuration.
 
 Scan
 ----
