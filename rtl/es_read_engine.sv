@@ -418,9 +418,13 @@ module es_read_engine
     sram_bytes <= issue_bytes;
   end
 
+  // The packet fields are taken in every plan cycle, whether or not a head
+  // is read. The slice stage copies them two cycles after a head read, before
+  // the next plan cycle can change them, and the enable then does not wait
+  // for the link macro's data.
   es_clock_gate u_cg_issue (
     .clk         (clk),
-    .enable      (data_read && merged_sop),
+    .enable      (plan),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
   );
