@@ -87,7 +87,7 @@
     "seconds": 14,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,link_parity +link_flip_cycle=5600",
       "+test=trailer",
       "+test=admission",
       "+test=apb",

@@ -385,6 +385,7 @@ module egress_shaper_tb;
     int          fate;
     int          epoch;
     bit          mac_losable;
+    bit          link_lost;
     int          first_beat;
     longint      accept_ps;
   } packet_t;
@@ -428,6 +429,16 @@ module egress_shaper_tb;
       model_count[packet.class_index][kind]++;
   endfunction
 
+  // the count that a packet stored at the ingress was given there
+  function automatic void count_stored(packet_t packet);
+    if (packet.verdict == V_FULL)
+      count(packet, K_ADMIT);
+    else if (packet.verdict == V_TRIM)
+      count(packet, packet.length > packet.snap ? K_TRIM : K_ADMIT);
+    else
+      counts_inexact = 1;
+  endfunction
+
   function automatic void free_beats(packet_t packet);
     for (int beat = 0; beat < packet.beats; beat++)
       beat_store.delete(packet.first_beat + beat);
@@ -441,6 +452,9 @@ module egress_shaper_tb;
     end else if (packet.verdict == V_DROP) begin
       count(packet, K_DROP);
       packets_dropped++;
+    end else if (packet.link_lost) begin
+      packets_lost++;
+      count_stored(packet);
     end else if (packet.epoch != core_epoch) begin
       packets_lost++;
     end else if (packet.mac_losable) begin
@@ -475,6 +489,18 @@ module egress_shaper_tb;
   bit measure_write = 0;
   longint write_cycles = 0;
   longint write_beats = 0;
+
+  // link parity error, seen at the port as in_ready falling without a reset
+  // STATUS.link_error is expected clear (0), set (1), or either (2) while the
+  // error crosses into pclk.
+  bit link_armed = 0;
+  bit link_error_seen = 0;
+  longint link_error_cycle = 0;
+  int link_low_cycles = -1;
+  int link_open_id = -1;
+  int link_truncated_id = -1;
+  int link_truncated_bytes = 0;
+  int link_flag_state = 0;
 
   function automatic void close_in_packet(int fate);
     in_packet.fate = fate;
@@ -545,11 +571,16 @@ module egress_shaper_tb;
         error("in_ready is not low while rst_core_n is asserted");
       if (core_reset_edges == 0) begin
         if (in_ready === 1'b1) begin
-          if (!in_ready_high)
+          if (!in_ready_high && link_error_seen && link_low_cycles < 0)
+            link_low_cycles = int'(core_cycle - link_error_cycle);
+          else if (!in_ready_high)
             ready_delay = int'(core_cycle - core_release_cycle);
           in_ready_high = 1;
         end else if (in_ready_high) begin
-          error("in_ready fell without a reset");
+          if (link_armed && !link_error_seen)
+            link_error_event();
+          else
+            error("in_ready fell without a reset");
           in_ready_high = 0;
         end
       end
@@ -651,6 +682,9 @@ module egress_shaper_tb;
     for (int index = 0; index <= found; index++)
       pending.pop_front();
     egress_known = 1;
+    if (egress_packet.link_lost)
+      error($sformatf("packet %0d was waiting in the buffer at the link parity error but was sent after it",
+                      egress_packet.id));
     if (egress_packet.fate != F_OK)
       error($sformatf("packet %0d was sent although the ingress framing drops it (fate %0d)", egress_packet.id,
                       egress_packet.fate));
@@ -718,8 +752,13 @@ module egress_shaper_tb;
     trim_length = min_int(egress_packet.length, egress_packet.snap);
     if (truncated) begin
       packets_truncated++;
-      if (egress_packet.epoch == core_epoch)
-        error($sformatf("packet %0d ends truncated without a clk_core reset", egress_packet.id));
+      if (egress_packet.epoch == core_epoch && !egress_packet.link_lost)
+        error($sformatf("packet %0d ends truncated without a clk_core reset or a link parity error", egress_packet.id));
+      if (egress_packet.link_lost) begin
+        link_truncated_id = egress_packet.id;
+        link_truncated_bytes = stored;
+        count_stored(egress_packet);
+      end
       if (stored % 128 != 0 || egress_empty != 112)
         error($sformatf("packet %0d: the truncated trailer is not in a beat of its own (%0d bytes before it)",
                         egress_packet.id, stored));
@@ -731,6 +770,9 @@ module egress_shaper_tb;
       if (trimmed && egress_packet.length <= egress_packet.snap)
         error($sformatf("packet %0d: trimmed flag on a packet no longer than its snap length", egress_packet.id));
     end else begin
+      if (egress_packet.id == link_open_id)
+        error($sformatf("packet %0d was on the egress at the link parity error but ends without the truncated flag",
+                        egress_packet.id));
       case (egress_packet.verdict)
         V_FULL: good = stored == egress_packet.length && !trimmed;
         V_TRIM, V_TRIM_OR_DROP: good = stored == trim_length && trimmed == (egress_packet.length > egress_packet.snap);
@@ -833,6 +875,24 @@ module egress_shaper_tb;
     mac_loss_window = 1;
     for (int index = 0; index < pending.size(); index++)
       pending[index].mac_losable = 1;
+  endfunction
+
+  // the link parity error as the port shows it: the packet on the egress may
+  // end truncated, the packet open at the ingress is dropped, and packets
+  // waiting in the buffer are lost with the counts they were given
+  function automatic void link_error_event();
+    link_error_seen = 1;
+    link_error_cycle = core_cycle;
+    link_flag_state = 2;
+    note("in_ready fell without a reset: link parity error");
+    if (in_open)
+      in_packet.verdict = V_DROP;
+    for (int index = 0; index < pending.size(); index++)
+      pending[index].link_lost = 1;
+    if (egress_open && egress_known) begin
+      egress_packet.link_lost = 1;
+      link_open_id = egress_packet.id;
+    end
   endfunction
 
   function automatic void egress_edge();
@@ -1135,8 +1195,10 @@ module egress_shaper_tb;
   function automatic void status_seen(logic [31:0] value);
     if (value[31:9] !== 23'd0 || value[7:5] !== 3'd0)
       error($sformatf("STATUS %h has unused bits set", value));
-    if (value[8] !== 1'b0)
-      error("STATUS.link_error is set");
+    if (link_flag_state != 2 && value[8] !== 1'(link_flag_state))
+      error($sformatf("STATUS.link_error reads %b, expected %0d", value[8], link_flag_state));
+    if (link_flag_state == 2 && value[8] === 1'b1)
+      link_flag_state = 1;
     if (core_reload && value[0] === 1'b1 && value[2] === 1'b1)
       error("STATUS shows core_ready while the configuration reload is still in flight");
     if (mac_reload && value[1] === 1'b1 && value[3] === 1'b1)
@@ -1156,6 +1218,8 @@ module egress_shaper_tb;
     if (write) begin
       if (slverr)
         return;
+      if (address == A_STATUS && strobe[1] && wdata[8])
+        link_flag_state = 0;
       mask = strobe_mask(strobe) & reg_mask(address);
       image_reg[address >> 2] = (image_reg[address >> 2] & ~mask) | (wdata & mask);
       if (reg_domain(address) == D_CORE)
@@ -1411,7 +1475,13 @@ module egress_shaper_tb;
     #(core_skew);
   endtask
 
+  // a later test of a run goes on from where the one before left the block
+  bit started = 0;
+
   task automatic start_up();
+    if (started)
+      return;
+    started = 1;
     image_to_reset();
     for (int index = 0; index < 1024; index++)
       use_reg[index] = image_reg[index];
@@ -2316,6 +2386,7 @@ module egress_shaper_tb;
 
   task automatic test_reset_mac();
     longint release_cycle;
+    int fastest_restart = 1000;
     int round = 0;
     start_up();
     clear_counts();
@@ -2375,6 +2446,34 @@ module egress_shaper_tb;
     reg_write(A_RATE, 32'h0080_0000);
     wait_config_idle();
     snapshot(1, 1);
+
+    // restart at every phase of pclk
+    // The reload after rst_mac_n passes the two-flop reset synchronizer, the
+    // 16-cycle hold of the handshake, its two-flop request synchronizer and
+    // the configuration register, and the first beat then takes the output
+    // register, so no beat reaches the port sooner than 22 clk_mac cycles
+    // after the release.
+    for (int step = 0; step < 8; step++) begin
+      int cycles = 0;
+      wait_egress_empty();
+      @(posedge pclk);
+      #(0.4 + 1.25 * step);
+      assert_mac_reset();
+      #(20.0);
+      release_mac_reset();
+      send_packet(step, 64);
+      while (out_valid !== 1'b1 && cycles < 200) begin
+        mac_wait(1);
+        cycles++;
+      end
+      if (cycles < 22 || cycles >= 200)
+        error($sformatf("first beat %0d clk_mac cycles after the release of rst_mac_n (restart %0d)", cycles, step));
+      fastest_restart = min_int(fastest_restart, cycles);
+    end
+    note($sformatf("first beat after rst_mac_n: %0d clk_mac cycles at the earliest", fastest_restart));
+    wait_status(32'h2, 32'h2, 60, "mac_ready after the restarts");
+    drain();
+    snapshot(0, 1);
   endtask
 
   // rst_apb_n alone: registers reset, configuration in use stays until written
@@ -2762,32 +2861,149 @@ module egress_shaper_tb;
     snapshot(1, 1);
   endtask
 
+  // link parity error in mid-traffic
+  // The link macro model inverts one bit of the word written at clk_core edge
+  // +link_flip_cycle. A 40-beat packet is sent into the idle buffer so that
+  // this edge falls among its link writes. The bad link is then read part way
+  // through the packet on the egress, while the maximum-length packet behind
+  // it is still arriving.
+  task automatic test_link_parity();
+    int flip_cycle = 0;
+    int cells;
+    int descriptors;
+    int wait_cycles = 0;
+    logic [31:0] data;
+    if (!$value$plusargs("link_flip_cycle=%d", flip_cycle) || flip_cycle <= 0) begin
+      error("test link_parity needs +link_flip_cycle, the clk_core edge at which the link macro corrupts a write");
+      return;
+    end
+    start_up();
+    set_class(1, 0, 2047);
+    set_port(3, 300, 1);
+    wait_config_idle();
+    deterministic = 1;
+    occupancy_bound = 600;
+    ready_percent = 100;
+
+    // traffic before the error
+    core_sync();
+    for (int index = 0; index < 16; index++)
+      send_packet(rand_range(0, 7), rand_range(1, 2000), 10);
+    drain();
+    snapshot(0, 1);
+
+    // the packet whose link is corrupted, two that wait behind it, and the one open at the ingress
+    if (core_cycle > longint'(flip_cycle - 24))
+      error($sformatf("the test reaches the injection at clk_core edge %0d, after +link_flip_cycle=%0d", core_cycle,
+                      flip_cycle));
+    while (core_cycle < longint'(flip_cycle - 24))
+      core_wait(1);
+    link_armed = 1;
+    send_packet(0, 40 * 128 - 37);
+    send_packet(1, 200);
+    send_packet(2, 130);
+    send_packet(4, MAX_LENGTH);
+    fork
+      begin
+        send_packet(3, 1000);
+        send_packet(5, 700);
+        send_packet(6, 64);
+      end
+      begin
+        while (!link_error_seen && wait_cycles < 2000) begin
+          core_wait(1);
+          wait_cycles++;
+        end
+        if (!link_error_seen) begin
+          error($sformatf("no link parity error: in_ready stayed high after the word written at edge %0d", flip_cycle));
+        end else begin
+          reg_read(A_PORT_CFG + 12, data);
+          wait_status(32'h100, 32'h100, 10, "STATUS.link_error after the link parity error");
+        end
+      end
+    join
+    drain();
+    if (link_open_id < 0)
+      error("no packet was on the egress at the link parity error");
+    else if (link_truncated_id != link_open_id)
+      error($sformatf("packet %0d was on the egress at the link parity error but did not end truncated", link_open_id));
+    if (link_low_cycles < 0 || link_low_cycles > 300)
+      error($sformatf("in_ready stayed low %0d clk_core cycles after the link parity error", link_low_cycles));
+    note($sformatf("link parity error: packet %0d truncated after %0d bytes, in_ready low for %0d clk_core cycles",
+                   link_truncated_id, link_truncated_bytes, link_low_cycles));
+
+    // counters kept, buffer empty
+    snapshot(0, 1);
+
+    // sticky flag, cleared by a one in bit 8 with byte lane 1
+    reg_read(A_STATUS, data);
+    reg_write(A_STATUS, 32'h0000_00FF);
+    reg_write(A_STATUS, 32'h0000_0100, 4'b1101);
+    reg_read(A_STATUS, data);
+    reg_write(A_STATUS, 32'h0000_0100, 4'b0010);
+    reg_read(A_STATUS, data);
+
+    // every cell free again: 13 maximum-length packets are stored whole
+    reg_write(A_MAC_CTRL, 32'h1);
+    wait_config_idle();
+    core_sync();
+    for (int index = 0; index < 13; index++)
+      send_packet(index % 3, MAX_LENGTH, 0, 0, 0, V_FULL);
+    idle(20);
+    read_occupancy(cells, descriptors);
+    if (cells < 983 || cells > 988 || descriptors < 12 || descriptors > 13)
+      error($sformatf("OCCUPANCY shows %0d cells and %0d descriptors with 988 cells in 13 packets held", cells,
+                      descriptors));
+    reg_write(A_MAC_CTRL, 32'h0);
+    drain();
+    snapshot(1, 1);
+  endtask
+
   // run
+  // A run may name several tests joined by commas, which follow one another
+  // without a reset, because the bench is limited to twelve runs.
+  function automatic real test_watchdog(string name);
+    case (name)
+      "workload", "overload": return 30000.0;
+      "latency", "reset_apb": return 20000.0;
+      "trailer", "admission": return 25000.0;
+      "link_parity": return 15000.0;
+      default: return 40000.0;
+    endcase
+  endfunction
+
+  string test_list [$];
+
   initial begin
+    int first = 0;
     void'($value$plusargs("test=%s", test_name));
-    case (test_name)
-      "workload", "overload": watchdog_ns = 30000.0;
-      "latency", "reset_apb": watchdog_ns = 20000.0;
-      "trailer", "admission": watchdog_ns = 25000.0;
-      default: watchdog_ns = 40000.0;
-    endcase
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        test_list.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    watchdog_ns = 0.0;
+    foreach (test_list[index])
+      watchdog_ns += test_watchdog(test_list[index]);
     #1;
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "trailer": test_trailer();
-      "admission": test_admission();
-      "apb": test_apb();
-      "reset_core": test_reset_core();
-      "reset_mac": test_reset_mac();
-      "reset_apb": test_reset_apb();
-      "fill": test_fill();
-      "overload": test_overload();
-      "shaper": test_shaper();
-      default: error($sformatf("no test named %s", test_name));
-    endcase
+    foreach (test_list[index])
+      case (test_list[index])
+        "workload": test_workload();
+        "latency": test_latency();
+        "trailer": test_trailer();
+        "admission": test_admission();
+        "apb": test_apb();
+        "reset_core": test_reset_core();
+        "reset_mac": test_reset_mac();
+        "reset_apb": test_reset_apb();
+        "fill": test_fill();
+        "overload": test_overload();
+        "shaper": test_shaper();
+        "link_parity": test_link_parity();
+        default: error($sformatf("no test named %s", test_list[index]));
+      endcase
     finished = 1;
-    note($sformatf("%0d packets in, %0d out, %0d trimmed, %0d dropped, %0d truncated, %0d lost to resets",
+    note($sformatf("%0d packets in, %0d out, %0d trimmed, %0d dropped, %0d truncated, %0d lost (resets, link errors)",
                    packets_in, packets_out, packets_trimmed, packets_dropped, packets_truncated, packets_lost));
     note($sformatf("worst APB wait %0d pclk cycles", apb_worst_wait));
     if (error_count > 0)
