@@ -28,7 +28,8 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tc
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
-.PHONY: all synth floorplan place cts route gds clock-report bench model xcheck early equiv equiv-routed ci signoff clean
+.PHONY: all synth floorplan place cts route gds floorplan-check clock-report scan-shift hold-check cell-mix hold-report \
+	bench model xcheck early equiv equiv-routed ci signoff clean
 
 all: place
 
@@ -79,8 +80,35 @@ gds: route
 		$(PYTHON_EXE) flow/finish.py --def $(ROUTED).def --gds $(ROUTED).gds > $(LAYOUT_DIR)/5_gds.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/5_gds.log; exit 1; })
 
+# own checks of the targets that sign-off does not measure
+CHECK_DIR := $(BUILD)/checks
+HOLD_JSON := $(CHECK_DIR)/hold_buffers.json
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+
+floorplan-check: route
+	$(PYTHON) scripts/check_floorplan.py --layout-dir $(LAYOUT_DIR)
+
 clock-report: route
 	CLOCK_DEF=$(ROUTED).def OUT_DIR=$(abspath $(LAYOUT_DIR)) $(OPENROAD) -exit scripts/clock_report.tcl
+
+scan-shift: route
+	$(PYTHON) scripts/scan_shift.py --netlist $(ROUTED).v --chains $(LAYOUT_DIR)/chains.txt --work $(BUILD)/scan_shift
+
+hold-check: route
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/hold_buffers.py --layout-dir $(LAYOUT_DIR) --json $(HOLD_JSON)
+
+cell-mix: route
+	$(PYTHON) scripts/cell_mix.py --layout-dir $(LAYOUT_DIR) --floorplan $(LAYOUT_DIR)/1_floorplan.def
+
+# the one-page hold report, from the last whole sign-off run and the hold count
+# of the same layout; RUN_NAME names the run, such as "P8, commit abc1234"
+hold-report:
+	@test -n "$(RUN_NAME)" || { echo "hold-report: set RUN_NAME"; exit 2; }
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/hold_buffers.py --layout-dir $(LAYOUT_DIR) --json $(HOLD_JSON) || [ $$? -eq 1 ]
+	$(PYTHON) scripts/hold_report.py --hold-json $(HOLD_JSON) --signoff-report $(SIGNOFF_OUT)/report.json \
+		--run-name "$(RUN_NAME)"
 
 bench:
 	@mkdir -p $(BUILD)/bench
@@ -116,16 +144,24 @@ ci: tools-check
 	$(MAKE) model
 	$(MAKE) xcheck
 	$(MAKE) route
-	$(PYTHON) scripts/check_floorplan.py --layout-dir $(LAYOUT_DIR)
+	$(MAKE) floorplan-check
+	$(MAKE) scan-shift
+	$(MAKE) cell-mix
 	$(MAKE) early
 	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,crossings,routing,slack -D layout=$(ROUTED) \
 		--out $(BUILD)/signoff/ci_layout
 	$(MAKE) equiv
 
+# Every own check runs even when one before it fails, and so does sign-off;
+# the target fails if any of them did. SIGNOFF_ARGS=--record writes the record.
+OWN_CHECKS := floorplan-check clock-report scan-shift hold-check cell-mix
 signoff: gds xcheck
-	$(PYTHON) scripts/check_floorplan.py --layout-dir $(LAYOUT_DIR)
-	$(MAKE) clock-report
-	$(SIGNOFF) run $(CONFIG)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/stamps $(BUILD)/bench $(BUILD)/equiv
