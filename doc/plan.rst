@@ -445,13 +445,47 @@ gives the 40 SRAMs and comes nearest the planned size: placement with scan,
 taps aside, holds 70,279 cells (run P5), before the clock tree and hold
 repair add theirs. The flop count is about 1,900 over the plan's 24,600,
 mostly in the free lists (8,200 flops in 4 x 256 entries of 8 bits), the
-three 1,024-bit admission stages and the egress FIFO's head register. At
-66% starting utilization the core is 375.8 x 252.7 um (94,982
-um\ :sup:`2`, ratio 1.49), which the floorplan stage derives from the
-netlist and the macros' LEF views.
+three 1,024-bit admission stages and the egress FIFO's head register. The
+floorplan stage derives the core from the netlist and the macros' LEF views;
+the outline of the frozen RTL is given under RTL freeze.
 
 Hold-fix buffers are held under 7% of the standard-cell area. Hold is fixed
 with the PDK's HB delay cells, and the hold area is budgeted by interface:
 SRAM inputs (about 4,900 pins), ingress inputs (1,100), transfers from
 ``clk_core`` to ``clk_mac`` and scan shift. SLVT cells stay at or below 35%
 of cells, and LVT is the base flavour.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that changed the read engine's issue-stage
+clock-gate enable (34bbac6), the last change that the routed runs called
+for. A later RTL change needs a reason from a timing or sign-off report, a
+design review finding or a failing test, named in its commit message.
+
+Synthesis of the frozen RTL at the slow corner (run P7) gives 62,283
+standard cells of 13,224.1 um\ :sup:`2` and the 40 macros of 49,252.6
+um\ :sup:`2`, with 5,891 taps of 171.8 um\ :sup:`2` added by the floorplan.
+At 66% starting utilization (cells, taps and macros over the core) and a
+ratio near 3:2 the floorplan stage of run P7 derives this outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um\ :sup:`2`)
+   * - Die
+     - 383.400
+     - 254.880
+     - 97,721.0
+   * - Core
+     - 379.080
+     - 250.560
+     - 94,982.3
+
+The core's ratio is 1.513:1 and its utilization 65.96%. The core is inset
+2.16 um from the die on every side. The floorplan stage sizes the core from
+the synthesized area at 66%, in whole sites (0.054 um) and rows (0.27 um),
+so it differs from the estimate of 378.5 x 253 um under Floorplan.
