@@ -91,7 +91,7 @@
       "+test=trailer",
       "+test=admission",
       "+test=apb",
-      "+test=reset_core",
+      "+test=reset_core,reset_core_chain",
       "+test=reset_mac",
       "+test=reset_apb",
       "+test=fill",

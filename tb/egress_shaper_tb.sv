@@ -1349,6 +1349,8 @@ module egress_shaper_tb;
   endtask
 
   // counters
+  // No run reaches the upper counter bits or the wrap at 32 bits. A count takes at least one clk_core
+  // cycle, so bit 27 needs 2^27 packets (about 96 ms of traffic), and no register presets a counter.
   logic [31:0] snap_value [4][3];
   logic [31:0] occupancy_value = 0;
 
@@ -2313,6 +2315,70 @@ module egress_shaper_tb;
     snapshot(0, 1);
   endtask
 
+  // rst_core_n alone while the read engine walks a chain at full rate
+  // Read slots fall on every second clk_core cycle counted from the last release, so each round releases
+  // on the parity that puts the next round's first reset edge on a slot or on the cycle that plans one,
+  // with or without a clk_mac edge. Rounds 1 to 4 give the four combinations.
+  task automatic test_reset_core_chain();
+    int cells;
+    int descriptors;
+    start_up();
+    clear_counts();
+    set_class(0, 2047, 2047);
+    for (int port = 0; port < 4; port++)
+      set_port(port, 0, 0);
+    wait_config_idle();
+    deterministic = 1;
+    occupancy_bound = 1100;
+    ready_forced = 0;
+    ready_percent = 100;
+    for (int round = 0; round < 8; round++) begin
+      int slot_parity = round % 2;
+      int next_release = ((round + 1) % 2) ^ (((round + 1) / 2) % 2);
+
+      // a long chain on the egress with two packets behind it
+      core_sync();
+      send_packet(round % 4, 60 * 128 - 17 * round);
+      send_packet((round + 1) % 4, 700);
+      send_packet((round + 2) % 4, 64);
+      while (!egress_open)
+        core_wait(1);
+      core_wait(6 + round);
+      while ((core_cycle + 1 - core_release_cycle) % 2 != longint'(slot_parity))
+        core_wait(1);
+      note($sformatf("round %0d: rst_core_n from clk_core edge %0d, %0d edges after the last release", round,
+                     core_cycle + 1, core_cycle + 1 - core_release_cycle));
+      assert_core_reset();
+      #(round < 4 ? 3.0 : 45.0);
+      core_wait(1);
+      while ((core_cycle + 1) % 2 != longint'(next_release))
+        core_wait(1);
+      release_core_reset();
+      wait_status(32'h1, 32'h0, 4, "core_ready to fall after rst_core_n");
+      wait_status(32'h1, 32'h1, 60, "core_ready after rst_core_n");
+      wait_in_ready();
+      drain();
+      snapshot(0, 1);
+
+      // every cell free again: 13 maximum-length packets are stored whole
+      reg_write(A_MAC_CTRL, 32'h1);
+      wait_config_idle();
+      expect_no_egress = 1;
+      core_sync();
+      for (int index = 0; index < 13; index++)
+        send_packet(index % 4, MAX_LENGTH, 0, 0, 0, V_FULL);
+      idle(20);
+      read_occupancy(cells, descriptors);
+      if (cells < 983 || cells > 988 || descriptors < 12 || descriptors > 13)
+        error($sformatf("round %0d: OCCUPANCY shows %0d cells and %0d descriptors with 988 cells in 13 packets held after rst_core_n",
+                        round, cells, descriptors));
+      expect_no_egress = 0;
+      reg_write(A_MAC_CTRL, 32'h0);
+      drain();
+      snapshot(0, 1);
+    end
+  endtask
+
   // rst_mac_n alone: out_valid falls, the packet is abandoned, traffic resumes whole
   task automatic mac_reset_round(int round);
     logic [31:0] data;
@@ -2968,6 +3034,7 @@ module egress_shaper_tb;
       "latency", "reset_apb": return 20000.0;
       "trailer", "admission": return 25000.0;
       "link_parity": return 15000.0;
+      "reset_core_chain": return 60000.0;
       default: return 40000.0;
     endcase
   endfunction
@@ -2994,6 +3061,7 @@ module egress_shaper_tb;
         "admission": test_admission();
         "apb": test_apb();
         "reset_core": test_reset_core();
+        "reset_core_chain": test_reset_core_chain();
         "reset_mac": test_reset_mac();
         "reset_apb": test_reset_apb();
         "fill": test_fill();
