@@ -21,9 +21,34 @@ remove_buffers
 
 # port buffers
 # Every input that switches meets a buffer at its pin, so that its outside
-# load is one known cell. Clock ports keep the path to their clock mux, and
-# ports under case analysis are left out by the command.
+# load is one known cell. The functional clock ports keep the path to their
+# clock mux, and ports under case analysis are left out by the command;
+# scan_clk, a clock only in shift mode, is buffered like a data input.
 buffer_ports -inputs -buffer_cell $port_buffer_master
+
+# Output ports are driven by the inverter or buffer of their register, but
+# a few are driven by a gate or straight by a flop that has other loads, such
+# as apb_pready and the end of a scan chain. Those get a buffer at the pin,
+# so that the outside load stays off the logic.
+set block [ord::get_db_block]
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {$driver eq "" || [regexp {^(BUF|INV|TIE)} $driver]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer_master -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer
+  incr output_buffers
+}
+puts "buffered $output_buffers output ports driven by gates or flops"
 
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
 estimate_parasitics -placement

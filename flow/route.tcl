@@ -102,6 +102,15 @@ write_db $out_dir/4_3_detail.odb
 set routed_setup_margin 5
 set routed_hold_margin 5
 define_process_corner -ext_model_index 0 X
+# Port budgets are taken against the register nearest the mean clock
+# arrival, which the constraints pick when they are read. On the first
+# routed layout they had picked it on estimated wires, 14 ps off the one
+# that sign-off picks, and a scan input missed hold by 3 ps. They are read
+# again on extracted wires, so that the repair works to the same reference.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+set_mode func
 set before_eco [dict create]
 foreach inst [$block getInsts] {
   dict set before_eco [$inst getName] 1
