@@ -28,17 +28,18 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tc
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
-.PHONY: all synth floorplan place cts route gds floorplan-check clock-report scan-shift hold-check cell-mix hold-report \
+.PHONY: all synth floorplan place cts route gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts hold-report \
 	bench model xcheck early equiv equiv-routed ci signoff clean
 
 all: place
 
-# A stage runs again only when the content of its inputs changes. Its stamp holds a hash of
-# the inputs and is written once the outputs exist.
+# A stage runs again only when the content of its inputs or its command changes. Its stamp
+# holds a hash of the inputs and of the command as make expands it, and is written once the
+# outputs exist.
 # $(call stage,NAME,INPUTS,OUTPUTS,COMMAND)
 define stage
 	@mkdir -p $(BUILD)/stamps
-	@sum=$$(sha256sum $(2) Makefile tools/tools.mk | sha256sum | cut -c1-64); \
+	@sum=$$({ sha256sum $(2); printf '%s\n' '$(subst ','"'"',$(4))'; } | sha256sum | cut -c1-64); \
 	if [ -f $(BUILD)/stamps/$(1) ] && [ "$$(cat $(BUILD)/stamps/$(1))" = "$$sum" ] && ls $(3) > /dev/null 2>&1; then \
 		echo "$(1): inputs unchanged"; \
 	else \
@@ -101,6 +102,10 @@ hold-check: route
 cell-mix: route
 	$(PYTHON) scripts/cell_mix.py --layout-dir $(LAYOUT_DIR) --floorplan $(LAYOUT_DIR)/1_floorplan.def
 
+# every own check once on a bad input made from the layout, on which it must fail
+check-scripts: route
+	bash tests/own_checks/run.sh $(LAYOUT_DIR)
+
 # the one-page hold report, from the last whole sign-off run and the hold count
 # of the same layout; RUN_NAME names the run, such as "P8, commit abc1234"
 hold-report:
@@ -147,6 +152,7 @@ ci: tools-check
 	$(MAKE) floorplan-check
 	$(MAKE) scan-shift
 	$(MAKE) cell-mix
+	$(MAKE) check-scripts
 	$(MAKE) early
 	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,crossings,routing,slack -D layout=$(ROUTED) \
 		--out $(BUILD)/signoff/ci_layout

@@ -406,7 +406,9 @@ def check_chains(design, masters, settings, chain_file, report):
         if net in memo:
             return memo[net]
         ports = set()
-        if depth < 32:
+        # the scan_en tree that placement builds with a fanout limit runs
+        # about 50 cells deep
+        if depth < 256:
             ports.update(pin for component, pin in design["nets"][net] if component == "PIN")
             if net in drivers:
                 for input_net in driver_inputs(drivers[net]):

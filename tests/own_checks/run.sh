@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Each own check is run once on a bad input made from the current layout and
+# must fail on it. The script fails if any check passes on its bad input, or
+# if an input it needs is missing.
+# usage: tests/own_checks/run.sh [LAYOUT_DIR]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+layout=${1:-$root/build/layout}
+work=${OWN_CHECKS_DIR:-$root/build/own_checks}
+python=${PYTHON:-python3}
+rm -rf "$work" && mkdir -p "$work"
+
+for file in 1_floorplan.def 2_place.def 2_place_chains.txt egress_shaper.def egress_shaper.v chains.txt; do
+  if [ ! -f "$layout/$file" ]; then
+    echo "own checks: FAIL, missing $layout/$file"
+    exit 2
+  fi
+done
+
+failed=0
+# expect_fail NAME PATTERN COMMAND...: the command must exit 1 and print PATTERN
+expect_fail() {
+  local name=$1 pattern=$2
+  shift 2
+  "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 1 ] && grep -q -- "$pattern" "$work/$name.log"; then
+    echo "seen to fail: $name (exit $status, \"$(grep -m1 -- "$pattern" "$work/$name.log")\")"
+  else
+    echo "NOT SEEN TO FAIL: $name (exit $status, log $work/$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# floorplan: one data macro of an even bank drawn unmirrored
+placed="$work/2_place_unmirrored.def"
+awk 'BEGIN { done = 0 }
+     !done && /fakeram_256x128 \+ (FIXED|PLACED) .* FN ;/ { sub(/ FN ;/, " N ;"); done = 1 }
+     { print }
+     END { if (!done) exit 3 }' "$layout/2_place.def" > "$placed" || { echo "own checks: FAIL, no FN data macro"; exit 2; }
+expect_fail floorplan "wanted FN" \
+  "$python" "$root/scripts/check_floorplan.py" --layout-dir "$layout" --placed "$placed"
+
+# hold-fix area: every buffer drawn as the smallest hold-fix delay cell
+held_def="$work/egress_shaper_buffers_held.def"
+held_netlist="$work/egress_shaper_buffers_held.v"
+sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/ BUFx[0-9a-z]+_ASAP7_75t_(L|R|SL) / HB1xp67_ASAP7_75t_\1 /' \
+  "$layout/egress_shaper.def" > "$held_def"
+sed -E 's/\bBUFx[0-9a-z]+_ASAP7_75t_(L|R|SL)\b/HB1xp67_ASAP7_75t_\1/g' "$layout/egress_shaper.v" > "$held_netlist"
+expect_fail hold_buffers "hold buffers: FAIL" \
+  "$python" "$root/scripts/hold_buffers.py" --layout-dir "$layout" --def "$held_def" --netlist "$held_netlist"
+
+# cell mix: every LVT and RVT cell drawn as its SLVT twin
+mixed="$work/egress_shaper_all_slvt.def"
+sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' "$layout/egress_shaper.def" > "$mixed"
+expect_fail cell_mix "cell mix: FAIL" \
+  "$python" "$root/scripts/cell_mix.py" --layout-dir "$layout" --def "$mixed"
+
+# scan shift: chain 5 cut after its tenth flop; in this mode the script
+# itself exits 0 only when the shift check failed on chain 5 and no other
+name=scan_shift
+"$python" "$root/scripts/scan_shift.py" --netlist "$layout/egress_shaper.v" --chains "$layout/chains.txt" \
+  --work "$work/scan_shift" --break-chain 5 --break-position 10 > "$work/$name.log" 2>&1
+status=$?
+if [ $status -eq 0 ] && grep -q "the check failed on chain 5 alone" "$work/$name.log"; then
+  echo "seen to fail: $name (\"$(grep -m1 "scan_shift: FAIL" "$work/$name.log")\")"
+else
+  echo "NOT SEEN TO FAIL: $name (exit $status, log $work/$name.log)"
+  failed=$((failed + 1))
+fi
+
+if [ $failed -gt 0 ]; then
+  echo "own checks: FAIL, $failed checks passed on a bad input"
+  exit 1
+fi
+echo "own checks: PASS, every check failed on its bad input"
