@@ -28,7 +28,7 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tc
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
-.PHONY: all synth floorplan place cts route gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts hold-report \
+.PHONY: all synth floorplan place cts route gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
 	bench model xcheck early equiv equiv-routed ci signoff clean
 
 all: place
@@ -101,6 +101,11 @@ hold-check: route
 
 cell-mix: route
 	$(PYTHON) scripts/cell_mix.py --layout-dir $(LAYOUT_DIR) --floorplan $(LAYOUT_DIR)/1_floorplan.def
+
+# the routed layout picture that runs/ keeps, drawn from the routed DEF
+picture: route
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ROUTED)).def IMAGE=$(abspath runs/$(TOP)_routed.png) OUT_DIR=$(abspath $(LAYOUT_DIR)) \
+		$(OPENROAD) -exit flow/picture.tcl
 
 # every own check once on a bad input made from the layout, on which it must fail
 check-scripts: route

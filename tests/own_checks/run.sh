@@ -57,6 +57,23 @@ sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' "$l
 expect_fail cell_mix "cell mix: FAIL" \
   "$python" "$root/scripts/cell_mix.py" --layout-dir "$layout" --def "$mixed"
 
+# utilization: the same floorplan judged against a target of 75%
+sed -E 's/^set target_utilization .*/set target_utilization 0.75/' "$root/flow/settings.tcl" > "$work/settings_75.tcl"
+expect_fail utilization "starting utilization" \
+  "$python" "$root/scripts/check_floorplan.py" --layout-dir "$layout" --settings "$work/settings_75.tcl"
+
+# four-state check after reset: a copy of the RTL whose output skid resets
+# out_valid to an unknown value
+mkdir -p "$work/rtl_unknown_valid"
+cp "$root"/rtl/*.sv "$work/rtl_unknown_valid/"
+sed -i -E "s/out_valid <= 1'b0;/out_valid <= 1'bx;/" "$work/rtl_unknown_valid/es_out_skid.sv"
+if cmp -s "$root/rtl/es_out_skid.sv" "$work/rtl_unknown_valid/es_out_skid.sv"; then
+  echo "own checks: FAIL, the out_valid reset was not found in es_out_skid.sv"
+  exit 2
+fi
+expect_fail xcheck "xcheck: FAIL" \
+  env XCHECK_RTL="$work/rtl_unknown_valid" XCHECK_DIR="$work/xcheck" bash "$root/tests/xcheck/run.sh"
+
 # scan shift: chain 5 cut after its tenth flop; in this mode the script
 # itself exits 0 only when the shift check failed on chain 5 and no other
 name=scan_shift

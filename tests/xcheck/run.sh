@@ -30,11 +30,13 @@ if [ ${#models[@]} -eq 0 ]; then
   exit 2
 fi
 
+# XCHECK_RTL names another RTL folder, such as a broken copy
+rtl=${XCHECK_RTL:-$root/rtl}
 list=$work/files.f
 {
-  echo "$root/rtl/es_pkg.sv"
-  for file in "$root"/rtl/*.sv; do
-    [ "$file" = "$root/rtl/es_pkg.sv" ] || echo "$file"
+  echo "$rtl/es_pkg.sv"
+  for file in "$rtl"/*.sv; do
+    [ "$file" = "$rtl/es_pkg.sv" ] || echo "$file"
   done
   printf '%s\n' "${models[@]}"
   echo "$root/tests/xcheck/xcheck_tb.sv"
