@@ -33,7 +33,8 @@ EQUIV_LIBS = $(wildcard $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF
 # equivalence: $(call equivalence,WORK_DIR,NETLIST,SOURCES,STAGES)
 # the checker refuses links and inputs in its own folder, so it runs in the real path of
 # WORK_DIR with every input copied one folder below. scan_out is taken off both sides
-# because the RTL ties it low and the layout drives it from the chains.
+# because the RTL ties it low and the layout drives it from the chains. The clock-tree
+# stage copies clock gates that drive many registers, so a register may take a copy.
 define equivalence
 	@echo "equivalence: $(2) against the RTL in $(1)"
 	@rm -rf $(1) && mkdir -p $(1)/in
@@ -53,6 +54,7 @@ define equivalence
 		"clock: [clk_core, clk_mac, pclk]" \
 		"constants: {scan_mode: 0, scan_en: 0}" \
 		"control_rule: off" \
+		"cloned_gates: allow" \
 		"hints: ['in/stages']" \
 		"threads: $(THREADS)" \
 		"budget_wall_s: 3600" \
