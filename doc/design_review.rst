@@ -116,7 +116,8 @@ and rows S1 to S6 from the second.
      - One window from 40 ps before to 20 ps after the mean for every sink,
        SRAM clock pins 10 to 40 ps early, port registers within 20 ps.
      - skew measurement over every ``clk_core`` sink after the clock tree, at
-       every corner
+       every corner (``make clock-report``); on run P8 still missed:
+       ``clk_core`` skew 98.9 ps at SS, SRAM clock pins up to 61.1 ps early
    * - P11
      - Ingress hold against the clock source put four to six delay cells on
        each of 1,100 inputs.
@@ -124,6 +125,8 @@ and rows S1 to S6 from the second.
      - Port budgets count from the mean clock arrival, the HB delay cells are
        freed, and the hold area is budgeted by interface.
      - fast-corner hold after the clock tree, hold-buffer area by port group
+       (``make hold-check``, the hold report); on run P8 hold is met at FF
+       in both modes and hold-fix cells take 5.16% of cell area
    * - P12
      - The size rule picked the bank count from a saving that the plan's
        cell table did not show, and 3 banks had no floorplan.
@@ -170,8 +173,12 @@ and rows S1 to S6 from the second.
      - On a parity error the link is not followed, the packet ends as
        truncated, ``STATUS.link_error`` is set and the buffer is initialised
        again.
-     - not tested: the testbench cannot flip a stored bit from the ports,
-       and coverage shows the parity-error paths unreached
+     - testbench run ``latency,link_parity``: the link macro's simulation
+       model stores one word with a bit inverted at a chosen ``clk_core``
+       edge (``+link_flip_cycle``); the bench checks that ``in_ready``
+       falls, that the packet on the egress ends truncated, that waiting
+       packets are lost with their counts and that ``STATUS.link_error``
+       sets and clears
    * - S5
      - The rest of an input packet cut by a ``clk_core`` reset had no defined
        treatment, so its last beat could publish a descriptor without a head

@@ -82,6 +82,26 @@ are given once the stage that measures them has run.
      - 0
      - 0
      - 16,192
+   * - P7
+     - 91910ab
+     - routed, slack, electrical and IR only
+     - +36.1
+     - +51.7
+     - 0
+     - -3.1 (shift, SS)
+     - 0 (1)
+     - 
+     - 15,773
+   * - P8
+     - c54a807
+     - routed, whole sign-off
+     - +42.4
+     - +42.1
+     - 0
+     - +0.2 (func and shift, FF)
+     - 0 (1)
+     - 0
+     - 15,860
 
 The records:
 
@@ -91,7 +111,15 @@ The records:
   came before it.
 - ``routed_first.rst``: run P6, the first clock tree, routing, GDS and
   whole sign-off run, with its report excerpts.
+- ``routed_second.rst``: runs P7 and P8, the flow changes between them and
+  P8's whole sign-off run, with its report excerpts, the project's own
+  checks and the layout picture ``egress_shaper_routed.png``.
 
 From P6 on, slack is the sign-off command's, on extracted parasitics in
 every mode and corner, and TNS is the setup total of the missing
 endpoints.
+
+(1) No gcell edge is short of real tracks after global routing; 1,748
+edges in P8 exceed the capacity that is left once a quarter of each layer is
+kept back for the detailed router, by 1,827 tracks in all, and detailed
+routing ends with no violations.
