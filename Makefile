@@ -149,6 +149,9 @@ equiv: place
 equiv-routed: route
 	$(call equivalence,$(BUILD)/equiv_routed,$(ROUTED).v,$(RTL),$(SYNTH_DIR)/stages)
 
+# CI proves the routed netlist by the sign-off command's equiv and rtl checks;
+# the project's own equivalence step proves the placed netlist, since it is
+# inconclusive on the routed one (see the pending list).
 ci: tools-check
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) model
@@ -159,7 +162,7 @@ ci: tools-check
 	$(MAKE) cell-mix
 	$(MAKE) check-scripts
 	$(MAKE) early
-	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,crossings,routing,slack -D layout=$(ROUTED) \
+	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,crossings,routing,slack,equiv,rtl -D layout=$(ROUTED) \
 		--out $(BUILD)/signoff/ci_layout
 	$(MAKE) equiv
 
