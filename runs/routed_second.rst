@@ -176,6 +176,11 @@ condensed so that checks that passed share a line, ended:
                  (u_egress.u_shaper.level[16], u_egress.u_shaper.level[17], u_egress.u_shaper.level[18])
    SIGNOFF PASS egress_shaper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The DRC check draws 203 of the die's 1,014 windows of 10 um. Two more runs
+of the DRC check alone on the P8 layout, with ``--seed 2`` and ``--seed 3``,
+drew other windows and passed too (3 of 3 items each). How far the three
+draws overlap was not measured, so they cover at most 609 windows.
+
 The note on the RTL comparison belongs to the rtl check. Three bits of the
 shaper's level rest on random simulation there, not on a proof. The
 mutant check kept its three survivors, which the README lists.
