@@ -187,6 +187,17 @@ mutant check kept its three survivors, which the README lists.
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``
 and is not edited by hand.
 
+Repeatability
+-------------
+
+``make ci`` was run at commit 20fefea into an empty build folder, with four
+threads. It rebuilt the flow from synthesis to the routed design, and its
+routed DEF has the same SHA-256 as P8's (942bf8ac378f...). Every CI step
+passed: the function checks, the model tests, the four-state check, the
+floorplan check, the scan-shift simulation, the cell mix, the own checks on
+their bad inputs, the early check, the layout, slack, equiv and rtl checks
+on the routed design, and the equivalence proof of the placed netlist.
+
 The layout picture ``egress_shaper_routed.png`` is drawn by ``make
 picture`` from P8's routed DEF: macros as outlines, standard cells in grey,
 wires left out.
