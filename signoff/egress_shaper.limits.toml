@@ -94,3 +94,8 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline fixed at RTL freeze: die 383.400 x 254.880 um, from 66% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 97722
