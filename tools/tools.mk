@@ -33,8 +33,7 @@ EQUIV_LIBS = $(wildcard $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF
 # equivalence: $(call equivalence,WORK_DIR,NETLIST,SOURCES,STAGES)
 # the checker refuses links and inputs in its own folder, so it runs in the real path of
 # WORK_DIR with every input copied one folder below. scan_out is taken off both sides
-# because the RTL ties it low and the layout drives it from the chains. The clock-tree
-# stage copies clock gates that drive many registers, so a register may take a copy.
+# because the RTL ties it low and the layout drives it from the chains.
 define equivalence
 	@echo "equivalence: $(2) against the RTL in $(1)"
 	@rm -rf $(1) && mkdir -p $(1)/in
@@ -54,7 +53,6 @@ define equivalence
 		"clock: [clk_core, clk_mac, pclk]" \
 		"constants: {scan_mode: 0, scan_en: 0}" \
 		"control_rule: off" \
-		"cloned_gates: allow" \
 		"hints: ['in/stages']" \
 		"threads: $(THREADS)" \
 		"budget_wall_s: 3600" \
@@ -62,6 +60,11 @@ define equivalence
 		"log_file: equiv.log" > $(1)/job.yaml
 	@cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
+
+# a later netlist of the layout against an earlier one, register by register:
+# $(EQUIV_LAYOUT) WORK_DIR EARLIER LATER; the own checks read it too
+EQUIV_LAYOUT = bash $(abspath tools/equiv_layout.sh) --threads $(THREADS) $(foreach lib,$(EQUIV_LIBS),--lib $(lib))
+export EQUIV_LAYOUT
 
 
 # the commands above must be installed; nothing in the project installs them
