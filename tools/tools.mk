@@ -67,6 +67,51 @@ EQUIV_LAYOUT = bash $(abspath tools/equiv_layout.sh) --threads $(THREADS) $(fore
 export EQUIV_LAYOUT
 
 
+# equivalence of a changed copy of one RTL file with the RTL, at one module's ports
+# $(call variant_equivalence,WORK_DIR,TOP,SOURCES,CHANGED_FILE,PERL_EDIT,CONSTANTS,EXPECTED_EXIT)
+# The copy is synthesized and the RTL written as the reference. A proof that
+# must hold expects exit 0, and its counterpart on a bad input expects 1.
+VARIANT_LIBS = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*))
+
+define variant_equivalence
+	@echo "variant equivalence: $(4) changed, $(2) in $(1)"
+	@rm -rf $(1) && mkdir -p $(1)/in $(1)/changed
+	@perl -0pe '$(5)' $(4) > $(1)/changed/$(notdir $(4))
+	@! cmp -s $(4) $(1)/changed/$(notdir $(4)) || { echo "variant equivalence: the edit changed nothing"; exit 1; }
+	@$(SYNTH_TOOL) ref --top $(2) $(foreach lib,$(VARIANT_LIBS),--lib $(lib)) --ignore-assertions \
+		-o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1
+	@$(SYNTH_TOOL) tools/variant_synth.tcl $(1)/in $(LIB_DIR) $(2) \
+		$(foreach source,$(3),$(if $(filter $(4),$(source)),$(1)/changed/$(notdir $(4)),$(source))) > $(1)/synth.log 2>&1
+	@printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/reference.v', 'in/reference.v.boxes']" \
+		"  - ['in/netlist.v', 'in/reference.v.boxes']" \
+		"verilog_design1_top: $(2)" \
+		"verilog_design2_top: $(2)" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(VARIANT_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [clk]" \
+		"constants: {$(6)}" \
+		"hints: ['in/stages']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 900" \
+		"report_json: report.json" \
+		"log_file: equiv.log" > $(1)/job.yaml
+	@cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
+		test $$status -eq $(7) || { echo "variant equivalence: exit $$status, expected $(7)"; exit 1; }
+endef
+
+# the admission tracker's hold branch, reached only while scan_en opens its clock gate
+ADMISSION_RTL = rtl/es_pkg.sv rtl/es_admission.sv rtl/es_occupancy.sv rtl/es_verdict.sv rtl/es_clock_gate.sv
+ADMISSION_LOAD_EDIT = s/^(\s*)end else if \(active\) begin$$/$$1end else begin/m
+
+.PHONY: branch-proofs
+branch-proofs:
+	$(call variant_equivalence,$(BUILD)/variant/admission_hold,es_admission,$(ADMISSION_RTL),rtl/es_admission.sv,$(ADMISSION_LOAD_EDIT),scan_en: 0,0)
+	$(call variant_equivalence,$(BUILD)/variant/admission_hold_scan,es_admission,$(ADMISSION_RTL),rtl/es_admission.sv,$(ADMISSION_LOAD_EDIT),,1)
+
 # the commands above must be installed; nothing in the project installs them
 .PHONY: tools-check
 tools-check:
