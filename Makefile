@@ -28,7 +28,7 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tc
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
-.PHONY: all synth floorplan place cts route gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
+.PHONY: all synth floorplan place cts route repair gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
 	bench model xcheck early equiv equiv-routed ci signoff clean
 
 all: place
@@ -70,45 +70,52 @@ cts: place
 		$(LAYOUT_ENV) $(PNR) flow/cts.tcl > $(LAYOUT_DIR)/3_cts.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/3_cts.log; exit 1; })
 
-ROUTED := $(LAYOUT_DIR)/$(TOP)
 route: cts
-	$(call stage,route,$(LAYOUT_DIR)/3_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/route.tcl,$(ROUTED).def $(ROUTED).v,\
+	$(call stage,route,$(LAYOUT_DIR)/3_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/route.tcl,$(LAYOUT_DIR)/4_3_detail.odb,\
 		$(LAYOUT_ENV) $(PNR) flow/route.tcl > $(LAYOUT_DIR)/4_route.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/4_route.log; exit 1; })
 
-gds: route
+# repair on extracted wires, fill and the routed views, on the database that
+# detailed routing saved; an engineering change starts from here
+ROUTED := $(LAYOUT_DIR)/$(TOP)
+repair: route
+	$(call stage,repair,$(LAYOUT_DIR)/4_3_detail.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/repair.tcl,$(ROUTED).def $(ROUTED).v $(LAYOUT_DIR)/4_4_eco.odb,\
+		$(LAYOUT_ENV) $(PNR) flow/repair.tcl > $(LAYOUT_DIR)/5_repair.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/5_repair.log; exit 1; })
+
+gds: repair
 	$(call stage,gds,$(ROUTED).def flow/finish.py,$(ROUTED).gds,\
-		$(PYTHON_EXE) flow/finish.py --def $(ROUTED).def --gds $(ROUTED).gds > $(LAYOUT_DIR)/5_gds.log 2>&1 \
-		|| { tail -20 $(LAYOUT_DIR)/5_gds.log; exit 1; })
+		$(PYTHON_EXE) flow/finish.py --def $(ROUTED).def --gds $(ROUTED).gds > $(LAYOUT_DIR)/6_gds.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/6_gds.log; exit 1; })
 
 # own checks of the targets that sign-off does not measure
 CHECK_DIR := $(BUILD)/checks
 HOLD_JSON := $(CHECK_DIR)/hold_buffers.json
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-floorplan-check: route
+floorplan-check: repair
 	$(PYTHON) scripts/check_floorplan.py --layout-dir $(LAYOUT_DIR)
 
-clock-report: route
+clock-report: repair
 	CLOCK_DEF=$(ROUTED).def OUT_DIR=$(abspath $(LAYOUT_DIR)) $(OPENROAD) -exit scripts/clock_report.tcl
 
-scan-shift: route
+scan-shift: repair
 	$(PYTHON) scripts/scan_shift.py --netlist $(ROUTED).v --chains $(LAYOUT_DIR)/chains.txt --work $(BUILD)/scan_shift
 
-hold-check: route
+hold-check: repair
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/hold_buffers.py --layout-dir $(LAYOUT_DIR) --json $(HOLD_JSON)
 
-cell-mix: route
+cell-mix: repair
 	$(PYTHON) scripts/cell_mix.py --layout-dir $(LAYOUT_DIR) --floorplan $(LAYOUT_DIR)/1_floorplan.def
 
 # the routed layout picture that runs/ keeps, drawn from the routed DEF
-picture: route
+picture: repair
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ROUTED)).def IMAGE=$(abspath runs/$(TOP)_routed.png) OUT_DIR=$(abspath $(LAYOUT_DIR)) \
 		$(OPENROAD) -exit flow/picture.tcl
 
 # every own check once on a bad input made from the layout, on which it must fail
-check-scripts: route
+check-scripts: repair
 	bash tests/own_checks/run.sh $(LAYOUT_DIR)
 
 # the one-page hold report, from the last whole sign-off run and the hold count
@@ -146,7 +153,7 @@ early: place
 equiv: place
 	$(call equivalence,$(BUILD)/equiv,$(PLACED_NETLIST),$(RTL),$(SYNTH_DIR)/stages)
 
-equiv-routed: route
+equiv-routed: repair
 	$(call equivalence,$(BUILD)/equiv_routed,$(ROUTED).v,$(RTL),$(SYNTH_DIR)/stages)
 
 # CI proves the routed netlist by the sign-off command's equiv and rtl checks;
@@ -156,7 +163,7 @@ ci: tools-check
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) model
 	$(MAKE) xcheck
-	$(MAKE) route
+	$(MAKE) repair
 	$(MAKE) floorplan-check
 	$(MAKE) scan-shift
 	$(MAKE) cell-mix

@@ -6,9 +6,6 @@ set_thread_count $thread_count
 # Setup is repaired at the slow corner and hold at the fast one. The macros
 # have one typical view, which serves both.
 define_corners ss ff
-proc corner_libraries {corner} {
-  lmap lib $::lib_files {string map [list _SS_ _[string toupper $corner]_] $lib}
-}
 foreach corner {ss ff} {
   foreach lib [corner_libraries $corner] {
     read_liberty -corner $corner $lib
@@ -77,20 +74,6 @@ puts "[llength $srams] sram clock pins taken off the clk_core root"
 # with more than gate_bank_limit registers is copied, and each copy takes a
 # compact group of them by location.
 set gate_bank_limit 40
-
-proc split_bank {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_bank [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_bank [lrange $sorted $half end] $limit]]
-}
 
 set gate_copies 0
 set split_gates 0

@@ -63,6 +63,7 @@ set core_margin 2.16
 set macro_halo 2.0
 set pin_channel 4.0
 set pair_gap 1.0
+set north_row_offset 0.024
 set min_band_width 20.0
 set min_spine_height 60.0
 set pin_edge_clearance 2.0
@@ -86,7 +87,10 @@ set top_signal_layer M7
 set place_density 0.72
 set max_wire_length 160
 set port_buffer_master BUFx2_ASAP7_75t_L
+set scan_clock_buffer_master BUFx6f_ASAP7_75t_SL
 set scan_enable_fanout 24
+# from the leaves up; the last serves every level above
+set scan_enable_masters {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # scan
 set scan_chain_count 32
@@ -151,6 +155,59 @@ proc open_stage {name} {
   set_layer_parasitics
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# a routed stage in both modes at the slow and fast corners, with the
+# constraints of a built tree
+proc corner_libraries {corner} {
+  lmap lib $::lib_files {string map [list _SS_ _[string toupper $corner]_] $lib}
+}
+
+proc open_routed_stage {name} {
+  set_thread_count $::thread_count
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::out_dir/$name.odb
+  set ::clock_tree_built 1
+  read_sdc -mode func $::sdc_file
+  set_mode shift
+  foreach corner {ss ff} {
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  }
+  set ::shift_sdc_file [env_or SHIFT_SDC $::repo_dir/constraints/shift.sdc]
+  read_sdc -mode shift $::shift_sdc_file
+  set_mode func
+  set_layer_parasitics
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# groups of at most limit pins, split in halves across the longer side;
+# each pin is a list of iterm, x and y
+proc split_bank {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_bank [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_bank [lrange $sorted $half end] $limit]]
+}
+
+# violations listed in a router report
+proc route_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
 }
 
 proc save_stage {name} {
