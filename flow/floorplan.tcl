@@ -116,9 +116,13 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # data macros
 # Pair s holds slice s, counted from the west. The even bank is mirrored so
-# that both macros of a pair face one pin channel.
+# that both macros of a pair face one pin channel. The clock pin sits at one
+# end of the pin edge, so the north row is also mirrored top to bottom, to
+# bring its clock pins to the spine as in the south row. Mirrored, its pins
+# lie half an M4 pitch off the tracks unless the row stands that much below
+# the core edge.
 set row_x0 [snap [expr {$core_x0 + ($core_width - $row_length) / 2}] $site_width $core_x0]
-set north_y [expr {$core_y1 - $macro_height}]
+set north_y [expr {$core_y1 - $macro_height - $north_row_offset}]
 set south_y $core_y0
 set channels {}
 foreach entry $data_macros {
@@ -126,10 +130,10 @@ foreach entry $data_macros {
   set pair_x [expr {$row_x0 + $slice * ($pair_width + $pair_gap)}]
   if {$bank % 2 == 0} {
     set x [snap $pair_x $site_width $core_x0]
-    set orient MY
+    set orient [expr {$bank < 2 ? "R180" : "MY"}]
   } else {
     set x [snap [expr {$pair_x + $macro_width + $pin_channel}] $site_width $core_x0]
-    set orient R0
+    set orient [expr {$bank < 2 ? "MX" : "R0"}]
   }
   set y [expr {$bank < 2 ? $north_y : $south_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient

@@ -222,7 +222,10 @@ def check_macros(design, masters, settings, report):
         if bank is None or data_slice is None:
             problems.append(f"{name} has no bank and slice in its name")
             continue
-        wanted = "FN" if bank % 2 == 0 else "N"
+        if bank < 2:
+            wanted = "S" if bank % 2 == 0 else "FS"
+        else:
+            wanted = "FN" if bank % 2 == 0 else "N"
         if component["orient"] != wanted:
             problems.append(f"{name} (bank {bank}) is {component['orient']}, wanted {wanted}")
         box = boxes[name]
