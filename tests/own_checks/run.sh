@@ -11,7 +11,7 @@ work=${OWN_CHECKS_DIR:-$root/build/own_checks}
 python=${PYTHON:-python3}
 rm -rf "$work" && mkdir -p "$work"
 
-for file in 1_floorplan.def 2_place.def 2_place_chains.txt egress_shaper.def egress_shaper.v chains.txt; do
+for file in 1_floorplan.def 2_place.def 2_place.v 2_place_chains.txt egress_shaper.def egress_shaper.v chains.txt; do
   if [ ! -f "$layout/$file" ]; then
     echo "own checks: FAIL, missing $layout/$file"
     exit 2
@@ -74,6 +74,30 @@ fi
 expect_fail xcheck "xcheck: FAIL" \
   env XCHECK_RTL="$work/rtl_unknown_valid" XCHECK_DIR="$work/xcheck" bash "$root/tests/xcheck/run.sh"
 
+# unit tests: a copy of the RTL in which bit 27 of the TRIM2 snapshot is stuck
+# at 0, and one in which the clk_core reset leaves link_read_valid as
+# planned; TRIM2 is counter 7, kind 1 (trim) of class 2
+mkdir -p "$work/rtl_trim2_bit27"
+cp "$root"/rtl/*.sv "$work/rtl_trim2_bit27/"
+sed -i -E "s/^( *)snap_counts <= counter_next;$/&\n\1snap_counts[7][27] <= 1'b0;/" "$work/rtl_trim2_bit27/es_counters.sv"
+if cmp -s "$root/rtl/es_counters.sv" "$work/rtl_trim2_bit27/es_counters.sv"; then
+  echo "own checks: FAIL, the snapshot load was not found in es_counters.sv"
+  exit 2
+fi
+expect_fail unit_trim2_bit27 "carry into bit 27, TRIM2 snapshot 0x00000000, expected 0x08000000" \
+  env UNITS_RTL="$work/rtl_trim2_bit27" UNITS_DIR="$work/units_trim2_bit27" bash "$root/tests/units/run.sh" counters
+
+mkdir -p "$work/rtl_link_read_reset"
+cp "$root"/rtl/*.sv "$work/rtl_link_read_reset/"
+sed -i -E "s/^( *)link_read_valid <= 1'b0;$/\1link_read_valid <= !link_error \&\& link_read;/" \
+  "$work/rtl_link_read_reset/es_read_engine.sv"
+if cmp -s "$root/rtl/es_read_engine.sv" "$work/rtl_link_read_reset/es_read_engine.sv"; then
+  echo "own checks: FAIL, the link_read_valid reset was not found in es_read_engine.sv"
+  exit 2
+fi
+expect_fail unit_link_read_reset "read_engine: command after reset edge 1: link_read_valid 1" \
+  env UNITS_RTL="$work/rtl_link_read_reset" UNITS_DIR="$work/units_link_read_reset" bash "$root/tests/units/run.sh" read_engine
+
 # scan shift: chain 5 cut after its tenth flop; in this mode the script
 # itself exits 0 only when the shift check failed on chain 5 and no other
 name=scan_shift
@@ -82,6 +106,42 @@ name=scan_shift
 status=$?
 if [ $status -eq 0 ] && grep -q "the check failed on chain 5 alone" "$work/$name.log"; then
   echo "seen to fail: $name (\"$(grep -m1 "scan_shift: FAIL" "$work/$name.log")\")"
+else
+  echo "NOT SEEN TO FAIL: $name (exit $status, log $work/$name.log)"
+  failed=$((failed + 1))
+fi
+
+# layout equivalence: the first clock-gate copy of the routed netlist moved to
+# the enable of another gate
+if [ -z "${EQUIV_LAYOUT:-}" ]; then
+  echo "own checks: FAIL, EQUIV_LAYOUT is not set; the make include in tools/ names the equivalence step"
+  exit 2
+fi
+name=equiv_copy_enable
+moved="$work/egress_shaper_copy_enable.v"
+copy=$(awk 'NR == FNR {
+              if (other == "" && $1 ~ /^ICGx/ && $2 !~ /_copy[0-9]+$/ && match($0, /\.ENA\([^)]*\)/)) {
+                other = substr($0, RSTART, RLENGTH); base = $2
+                gsub(/\\/, "", base); gsub(/[.\[\]]/, "_", base)
+              }
+              next
+            }
+            !done && $1 ~ /^ICGx/ && $2 ~ /_copy[0-9]+$/ && match($0, /\.ENA\([^)]*\)/) {
+              own = $2; sub(/_copy[0-9]+$/, "", own)
+              if (own != base && substr($0, RSTART, RLENGTH) != other) {
+                $0 = substr($0, 1, RSTART - 1) other substr($0, RSTART + RLENGTH)
+                print $2 > "/dev/stderr"; done = 1
+              }
+            }
+            { print }
+            END { if (!done) exit 3 }' "$layout/egress_shaper.v" "$layout/egress_shaper.v" 2>&1 > "$moved") \
+  || { echo "own checks: FAIL, no clock-gate copy found in egress_shaper.v"; exit 2; }
+# The checker pairs no copy once one copy's pins differ, and gives no answer
+# (exit 2) rather than a difference; the log names the copy as the suspect.
+$EQUIV_LAYOUT "$work/$name" "$layout/2_place.v" "$moved" > "$work/$name.log" 2>&1
+status=$?
+if { [ $status -eq 1 ] || [ $status -eq 2 ]; } && grep -q "suspect: $copy " "$work/$name.log"; then
+  echo "seen to fail: $name (exit $status, \"$(grep -m1 "suspect: $copy " "$work/$name.log")\")"
 else
   echo "NOT SEEN TO FAIL: $name (exit $status, log $work/$name.log)"
   failed=$((failed + 1))
