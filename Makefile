@@ -28,6 +28,7 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tc
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
+.PHONY: ci-function ci-layout ci-signoff-layout views views-check branch-proofs unit-tests
 .PHONY: all synth floorplan place cts route repair gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
 	bench model xcheck early equiv equiv-routed ci signoff clean
 
@@ -88,6 +89,24 @@ gds: repair
 		$(PYTHON_EXE) flow/finish.py --def $(ROUTED).def --gds $(ROUTED).gds > $(LAYOUT_DIR)/6_gds.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/6_gds.log; exit 1; })
 
+# hand-off views of the routed layout
+# Each timing model is written in a session that loads its corner alone,
+# since with several corners loaded the fast model takes the slow delays.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEWS_ENV := $(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v .spef) \
+	$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_shift_$(corner).lib)
+
+views: gds
+	@mkdir -p $(VIEWS_DIR)
+	$(call stage,views,$(LAYOUT_DIR)/5_final.odb $(ROUTED).gds $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl,$(VIEW_FILES),\
+		{ $(VIEWS_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
+		$(foreach corner,$(VIEW_CORNERS),&& $(VIEWS_ENV) VIEW_CORNER=$(corner) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$(corner).log 2>&1) \
+		&& cp $(ROUTED).gds $(VIEWS_DIR)/$(TOP).gds; } \
+		|| { tail -5 $(VIEWS_DIR)/views*.log; exit 1; })
+
 # own checks of the targets that sign-off does not measure
 CHECK_DIR := $(BUILD)/checks
 HOLD_JSON := $(CHECK_DIR)/hold_buffers.json
@@ -118,6 +137,23 @@ picture: repair
 check-scripts: repair
 	bash tests/own_checks/run.sh $(LAYOUT_DIR)
 
+# the abstract against the routed DEF, each timing model against flat timing
+# of the routed netlist at its corner, and both checks once on a bad view
+VIEW_CHECK_DIR := $(CHECK_DIR)/views
+LIBERTY_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_liberty_timing.py \
+	--netlist $(VIEWS_DIR)/$(TOP).v --spef $(VIEWS_DIR)/$(TOP).spef
+views-check: views
+	@failed=""; \
+	$(PYTHON) scripts/check_lef_pins.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(ROUTED).def || failed="$$failed lef"; \
+	for corner in $(VIEW_CORNERS); do \
+		$(LIBERTY_CHECK) --liberty $(VIEWS_DIR)/$(TOP)_$$corner.lib --sdc $(VIEWS_DIR)/func.model.sdc \
+			--corner $$corner --work $(VIEW_CHECK_DIR)/func_$$corner || failed="$$failed func_$$corner"; \
+		$(LIBERTY_CHECK) --liberty $(VIEWS_DIR)/$(TOP)_shift_$$corner.lib --sdc $(VIEWS_DIR)/shift.model.sdc \
+			--corner $$corner --free scan_en --work $(VIEW_CHECK_DIR)/shift_$$corner || failed="$$failed shift_$$corner"; \
+	done; \
+	PYTHON=$(PYTHON) bash tests/own_checks/views.sh $(LAYOUT_DIR) $(VIEWS_DIR) || failed="$$failed bad_views"; \
+	if [ -n "$$failed" ]; then echo "views-check: failed:$$failed"; exit 1; fi
+
 # the one-page hold report, from the last whole sign-off run and the hold count
 # of the same layout; RUN_NAME names the run, such as "P8, commit abc1234"
 hold-report:
@@ -147,35 +183,43 @@ model:
 xcheck:
 	bash tests/xcheck/run.sh
 
+# unit tests of the counters' upper bits and wrap and of the read engine in reset
+unit-tests:
+	UNITS_DIR=$(abspath $(BUILD)/units) bash tests/units/run.sh
+
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) -j 2 --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 equiv: place
 	$(call equivalence,$(BUILD)/equiv,$(PLACED_NETLIST),$(RTL),$(SYNTH_DIR)/stages)
 
-equiv-routed: repair
-	$(call equivalence,$(BUILD)/equiv_routed,$(ROUTED).v,$(RTL),$(SYNTH_DIR)/stages)
+# the routed netlist against the placed one, which equiv proves against the RTL
+equiv-routed: repair equiv
+	@$(EQUIV_LAYOUT) $(BUILD)/equiv_routed $(PLACED_NETLIST) $(ROUTED).v
 
-# CI proves the routed netlist by the sign-off command's equiv and rtl checks;
-# the project's own equivalence step proves the placed netlist, since it is
-# inconclusive on the routed one (see the pending list).
+# CI runs the function checks beside the flow, the early check once the
+# design is placed, and the checks of the routed layout beside each other,
+# each at a pinned count of cores.
 ci: tools-check
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
-	$(MAKE) model
-	$(MAKE) xcheck
-	$(MAKE) repair
-	$(MAKE) floorplan-check
-	$(MAKE) scan-shift
-	$(MAKE) cell-mix
-	$(MAKE) check-scripts
-	$(MAKE) early
-	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,crossings,routing,slack,equiv,rtl -D layout=$(ROUTED) \
+	$(MAKE) --no-print-directory -O -j 3 ci-function early ci-layout
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
+	$(MAKE) --no-print-directory model
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory unit-tests
+	$(MAKE) --no-print-directory branch-proofs
+
+ci-layout: repair
+	$(MAKE) --no-print-directory -O -j 8 floorplan-check scan-shift cell-mix check-scripts ci-signoff-layout equiv-routed
+
+ci-signoff-layout: repair
+	$(SIGNOFF) run $(CONFIG) -j 6 --only placement,macros,grid,crossings,routing,slack,equiv,rtl -D layout=$(ROUTED) \
 		--out $(BUILD)/signoff/ci_layout
-	$(MAKE) equiv
 
 # Every own check runs even when one before it fails, and so does sign-off;
 # the target fails if any of them did. SIGNOFF_ARGS=--record writes the record.
-OWN_CHECKS := floorplan-check clock-report scan-shift hold-check cell-mix
+OWN_CHECKS := floorplan-check clock-report scan-shift hold-check cell-mix check-scripts equiv-routed views-check
 signoff: gds xcheck
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -185,4 +229,4 @@ signoff: gds xcheck
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/stamps $(BUILD)/bench $(BUILD)/equiv
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/stamps $(BUILD)/bench $(BUILD)/equiv $(BUILD)/equiv_routed $(BUILD)/variant
