@@ -190,56 +190,31 @@ set cell_sizes {
   BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 }
-set resized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] || \
-        ![regexp {^((BUF|ICG)x[0-9f]+)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size kind flavour]} {
+proc size_clock_cells {} {
+  set resized 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set sizes [dict get $cell_sizes $kind]
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set index [lsearch -exact $sizes $size]
-    while {[get_property $pin slew_max] > $clock_slew_limit && $index < [llength $sizes] - 1} {
-      incr index
-      replace_cell [get_cells [$inst getName]] [lindex $sizes $index]_ASAP7_75t_$flavour
-      incr resized
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || \
+          ![regexp {^((BUF|ICG)x[0-9f]+)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size kind flavour]} {
+        continue
+      }
+      set sizes [dict get $::cell_sizes $kind]
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set index [lsearch -exact $sizes $size]
+      while {[get_property $pin slew_max] > $::clock_slew_limit && $index < [llength $sizes] - 1} {
+        incr index
+        replace_cell [get_cells [$inst getName]] [lindex $sizes $index]_ASAP7_75t_$flavour
+        incr resized
+      }
     }
   }
+  puts "clock cells sized up for slew: $resized steps"
 }
-puts "clock cells sized up for slew: $resized steps"
-
-# tree alignment
-# clk_mac is brought to the clk_core mean, since every transfer between them
-# carries the difference. So is pclk, although asynchronous, because scan_clk
-# drives all three trees in scan shift and every path between them would
-# need hold cells there. Delay goes in at the root, a buffer at a time.
-set align_buffer_master BUFx4f_ASAP7_75t_SL
-set align_step 22.0
-set core_mean_ss [register_mean clk_core ss]
-foreach clock {clk_mac pclk} {
-  lassign [[dict get $clock_muxes $clock] getLocation] x y
-  set index 0
-  while {1} {
-    set lag [expr {$core_mean_ss - [register_mean $clock ss]}]
-    if {$lag < $align_step / 2 || $index >= 8} {
-      break
-    }
-    incr index
-    set root [dict get $root_nets $clock]
-    global_route -start_incremental
-    insert_buffer -buffer_cell $align_buffer_master -net [$root getName] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name ${clock}_align -net_name ${clock}_align
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-  }
-  puts [format "%s: %d alignment buffers, %.1f ps behind the clk_core mean at ss" $clock $index $lag]
-}
+size_clock_cells
 
 # register tree of clk_core
 # nets reached from the root through buffers and an even number of
@@ -264,6 +239,146 @@ while {[llength $frontier] > 0} {
   }
   set frontier $next
 }
+set core_root [dict get $root_nets clk_core]
+set tree_net_names [dict create]
+foreach net $tree_nets {
+  dict set tree_net_names [$net getName] 1
+}
+
+# tree nets with the arrival at their driver at ss, and its place
+proc tree_drivers {} {
+  set drivers {}
+  foreach net $::tree_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set arrival [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] clk_core ss]
+        if {$arrival ne ""} {
+          lassign [$iterm getAvgXY] found x y
+          lappend drivers [list $net $arrival [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+# the cell that a register's branch hangs by: its clock gate, or the buffer
+# that drives an ungated register
+proc branch_head {iterm} {
+  set net [$iterm getNet]
+  set leaf ""
+  while {$net ne "NULL" && $net ne $::core_root} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gate_net [[$driver findITerm CLK] getNet]
+      return [expr {[dict exists $::tree_net_names [$gate_net getName]] ? $driver : ""}]
+    }
+    if {$leaf eq ""} {
+      set leaf $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  if {$leaf ne "" && [dict exists $::tree_net_names [[[$leaf findITerm A] getNet] getName]]} {
+    return $leaf
+  }
+  return ""
+}
+
+# tree evening
+# The builder balances gated branches against ungated ones by its own delay
+# model, and the timer found its tree up to 70 ps wide where the builder
+# reported 19 ps, with the ungated registers near the root up to 50 ps late.
+# The tree is evened out on the timer's delays, before the macros join it.
+# Feeding each late branch from an earlier net nearby, through a buffer or
+# straight, was tried first and left the latest registers no earlier, since
+# every new load delayed the other branches of the net that took it.
+set register_pins {}
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  lappend register_pins [list $pin [$inst findITerm [get_property $pin lib_pin_name]]]
+}
+set heads [dict create]
+foreach entry $register_pins {
+  lassign $entry pin iterm
+  set head [branch_head $iterm]
+  if {$head ne ""} {
+    dict lappend heads [$head getName] $pin
+  }
+}
+
+proc branch_offsets {} {
+  set total 0.0
+  set count 0
+  set arrivals [dict create]
+  dict for {name pins} $::heads {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [clock_arrival $pin clk_core ss]}]
+    }
+    set total [expr {$total + $sum}]
+    incr count [llength $pins]
+    dict set arrivals $name [expr {$sum / [llength $pins]}]
+  }
+  set mean [expr {$total / $count}]
+  set offsets [dict values [dict map {name arrival} $arrivals {expr {$arrival - $mean}}]]
+  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+lassign [branch_offsets] early late
+puts [format "clk_core branches from %+.1f to %+.1f ps of the register mean at ss, as built" $early $late]
+set clock_even_skew 30
+repair_clock_tree -no_timing -max_skew $clock_even_skew -rounds 4 -more_rounds
+estimate_parasitics -global_routing
+size_clock_cells
+lassign [branch_offsets] early late
+puts [format "clk_core branches from %+.1f to %+.1f ps of the register mean at ss, evened out" $early $late]
+
+# tree alignment
+# clk_mac is brought to the clk_core mean, since every transfer between them
+# carries the difference. So is pclk, although asynchronous, because scan_clk
+# drives all three trees in scan shift and every path between them would
+# need hold cells there. Delay goes in at the root, a buffer at a time. On
+# run P10 routing took 12 ps more off the clk_mac mean than off clk_core's,
+# so the aim is 10 ps behind the clk_core mean here.
+set align_buffer_master BUFx4f_ASAP7_75t_SL
+set align_step 22.0
+set align_bias 10.0
+set core_mean_ss [register_mean clk_core ss]
+foreach clock {clk_mac pclk} {
+  lassign [[dict get $clock_muxes $clock] getLocation] x y
+  set index 0
+  while {1} {
+    set lag [expr {$core_mean_ss - [register_mean $clock ss]}]
+    if {$lag + $align_bias < $align_step / 2 || $index >= 8} {
+      break
+    }
+    incr index
+    set root [dict get $root_nets $clock]
+    global_route -start_incremental
+    insert_buffer -buffer_cell $align_buffer_master -net [$root getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${clock}_align -net_name ${clock}_align
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  puts [format "%s: %d alignment buffers, %.1f ps behind the clk_core mean at ss" $clock $index $lag]
+}
 
 # hanging on the register tree
 # A clock pin is moved to the register tree net that brings its sinks to
@@ -278,18 +393,7 @@ foreach scene {ss ff} {
 puts [format "clk_core register mean on global routes: ss %.1f ps, ff %.1f ps" \
   [dict get $core_mean ss] [dict get $core_mean ff]]
 
-set drivers {}
-foreach net $tree_nets {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set arrival [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] clk_core ss]
-      if {$arrival ne ""} {
-        lassign [$iterm getAvgXY] found x y
-        lappend drivers [list $net $arrival [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-      }
-    }
-  }
-}
+set drivers [tree_drivers]
 
 proc sink_leads {sinks} {
   set leads [dict create]
@@ -383,10 +487,12 @@ proc hang_on_tree {input sinks aim window tries radius} {
 # sram clock buffers
 # Each macro gets a buffer at the mouth of its pin channel, hung where the
 # pin is 10 to 40 ps ahead of the register mean. The early edge spends setup
-# margin on the macro inputs for hold.
+# margin on the macro inputs for hold. On the first layout with the north row
+# mirrored, the leads came out up to 10 ps smaller at FF after routing than
+# on global routes here, so the window is aimed at its upper part.
 set sram_buffer_master BUFx6f_ASAP7_75t_SL
-set sram_lead 25.0
-set sram_lead_window {15.0 35.0}
+set sram_lead 28.0
+set sram_lead_window {18.0 36.0}
 set search_radius 120.0
 set search_tries 12
 set core_box [$block getCoreArea]

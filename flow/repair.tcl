@@ -9,11 +9,13 @@ file mkdir $out_dir/reports
 # repair on extracted wires
 # Estimates on global routes leave a few picoseconds of setup and hold that
 # only extraction shows, so the routed design is repaired, routed again
-# where it changed, and extracted again, round by round. The margins cover
-# the distance to the sign-off timer seen on the first routed layout, and
-# only ends that miss the hold margin are padded.
+# where it changed, and extracted again, round by round. Only ends that miss
+# the hold margin are padded. The sign-off timer, one corner a session on its
+# own extraction, read fast-corner hold up to 4 ps below this stage on run
+# P10 and up to 9.5 ps on the ingress inputs of run P9, where the port budgets
+# took another reference register, so hold gets 8 ps.
 set routed_setup_margin 5
-set routed_hold_margin 5
+set routed_hold_margin 8
 define_process_corner -ext_model_index 0 X
 # Port budgets are taken against the register nearest the mean clock
 # arrival, which the constraints pick when they are read. On the first

@@ -12,7 +12,7 @@ set sram_lead_min 10.0
 set sram_lead_max 40.0
 set port_window 20.0
 
-set clocks {clk_core clk_mac}
+set clocks {clk_core clk_mac pclk}
 set corners {ss tt ff}
 set def_file [env_or CLOCK_DEF $out_dir/$design_name.def]
 
@@ -227,10 +227,13 @@ try {
         }
       }
     }
-    set difference [expr {abs([dict get $means $corner clk_core] - [dict get $means $corner clk_mac])}]
-    puts [format "  clk_core and clk_mac means %.1f ps apart" $difference]
-    if {$difference > $tree_difference_limit} {
-      miss [format "%s clk_core and clk_mac means %.1f ps apart, over %.0f" $corner $difference $tree_difference_limit]
+    # pclk is asynchronous, but scan_clk drives all three trees in shift
+    foreach clock {clk_mac pclk} {
+      set difference [expr {abs([dict get $means $corner clk_core] - [dict get $means $corner $clock])}]
+      puts [format "  clk_core and %s means %.1f ps apart" $clock $difference]
+      if {$difference > $tree_difference_limit} {
+        miss [format "%s clk_core and %s means %.1f ps apart, over %.0f" $corner $clock $difference $tree_difference_limit]
+      }
     }
   }
 } on error {message options} {
