@@ -489,3 +489,107 @@ The core's ratio is 1.513:1 and its utilization 65.96%. The core is inset
 2.16 um from the die on every side. The floorplan stage sizes the core from
 the synthesized area at 66%, in whole sites (0.054 um) and rows (0.27 um),
 so it differs from the estimate of 378.5 x 253 um under Floorplan.
+
+Verification
+------------
+
+The self-checking testbench drives the ports alone and checks the egress
+stream, the counters and the registers against the interface
+specification. The sign-off command runs it in Verilator together with its
+coverage and mutant checks, and the project's four-state simulator runs the
+same bench. This section records what those checks leave open and why.
+
+Mutants that no test catches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three mutants of the sign-off command's default draw survive the bench.
+None of them can change a port in a run of the bench's length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no run catches it
+   * - 20
+     - clock inverted at the clock gate of free-list entry 163 of bank 3
+     - The gate then opens on the falling edge of the spill cycle instead
+       of the next rising edge, and the entry stores the same value half a
+       cycle early, because ``top_index`` changes only on rising edges. The
+       entry is read only through ``top_index``, which is not loaded from
+       the stack in a spill cycle, so no rising edge sees the early value.
+       A simulation without delays cannot tell the two apart. In silicon
+       the change is a timing fault, which timing analysis of the netlist
+       would show.
+   * - 29
+     - bit 27 of the ``TRIM2`` snapshot stuck at 0
+     - The counter starts at 0 after a ``clk_core`` reset and counts one
+       trimmed packet of class 2 at most in each ``clk_core`` cycle, so bit
+       27 is first set after 2\ :sup:`27` packets, about 96 ms of traffic.
+       In the sign-off command's mutant runs Verilator simulates about
+       6.7 us a second (9,400 ``clk_core`` cycles), which puts that count
+       near four hours. No register presets a
+       counter, and the bench reaches the design through its ports alone.
+   * - 109
+     - ``link_read_valid`` not cleared by the ``clk_core`` reset
+     - The reset synchronizer holds the reset for at least two
+       ``clk_core`` edges, however short the pulse on ``rst_core_n``. The
+       first edge may leave a link read planned before the reset, while it
+       clears the link queues, ``link_write_valid`` and every other read
+       command. The second edge clears ``link_read_valid`` through
+       ``buffer_init``, which the first one set, and clears the link result
+       select and ``forward_hit``. The stray read only reads a link macro,
+       and its data is selected by nothing.
+
+Mutant 29 does change the ports, only too late for any run of the bench,
+and no proof applies to it. A unit test of ``es_counters`` (``make
+unit-tests``) preloads every counter below each carry and below its wrap by
+a deposit in the testbench, which is a device of the unit test and not a
+function of the block, and checks the snapshot of each count. It fails on a
+copy of the RTL with mutant 29's change, and the own checks run that copy. A
+unit test of ``es_read_engine`` asserts a two-edge ``clk_core`` reset in the
+cycle of a planned link read and wants no command from the first reset edge
+on. It fails on a copy with mutant 109's change, which the own checks run
+too. Neither test counts in the sign-off command's mutant check, which
+takes the top-level bench alone, so both mutants still survive there. For mutant 20 the equivalence checker, run on a copy of
+``es_free_list`` with the clock of entry 163 inverted, reports the clock pin
+of that entry as a difference, because it compares the clock of every
+register, so the argument above stands without a proof. No proof was run
+for mutant 109, because the checker compares the link macros at their pins,
+where the stray read in the reset cycle shows.
+
+Branches that coverage does not reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two branches of the RTL are not reached by any run of the bench.
+
+The else branch of the admission tracker (``es_admission.sv``, the
+``else if (active)`` of the tracker registers) holds the registers when
+neither the reset nor ``active`` is true. Those registers are clocked
+through a clock gate whose enable is ``active`` or the reset, so in
+functional mode the gate is closed in exactly the cycles that would take
+that branch. Only ``scan_en``, which opens every gate in scan shift, lets
+the branch run. The equivalence checker proves this (``make
+branch-proofs``). A copy of ``es_admission`` in which the tracker loads
+whenever it is clocked is equal to the RTL at the module's ports with
+``scan_en`` held at 0, and the same job with ``scan_en`` free fails with a
+difference. The proof shows that the branch changes nothing at the ports
+in functional mode, and the clock gate's enable shows that it is not
+taken.
+
+The then arm of the link queue's forward data (``es_link_queue.sv``,
+``second_hit ? second_data : first_data``) takes the queue's second entry.
+The second entry fills only when link writes to one bank fall in three
+cycles in a row around two link reads of that bank, and it drains in the
+next cycle, which has no read. A second entry that stays into a slot needs a
+write in the cycle before that slot, which raises ``full`` and holds back
+every link read of the slot. So ``forward_hit`` never rests on the second
+entry, and the arm's value is never used. The arm can still be taken in a
+cycle without a read, when the link read index happens to equal the second
+entry's index. A probe build of the twelve bench runs, apart from the
+bench, saw the second entry valid twice, both times in a cycle without a
+link read and with other indices. The equivalence checker did not decide a
+copy without the arm against the RTL at the ports of ``es_buffer`` (no
+relation between the two designs' forward data registers found in 826 s),
+since those registers do differ while they are not selected.
