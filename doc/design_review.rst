@@ -116,8 +116,11 @@ and rows S1 to S6 from the second.
      - One window from 40 ps before to 20 ps after the mean for every sink,
        SRAM clock pins 10 to 40 ps early, port registers within 20 ps.
      - skew measurement over every ``clk_core`` sink after the clock tree, at
-       every corner (``make clock-report``); on run P8 still missed:
-       ``clk_core`` skew 98.9 ps at SS, SRAM clock pins up to 61.1 ps early
+       every corner (``make clock-report``); best figure, run P16 (the flow
+       of run P13): SRAM clock pins 10.3 to 36.2 ps early and port registers
+       within 14.5 ps at every corner, but ``clk_core`` skew 72.2 ps at SS
+       (50.7 at TT, 43.4 at FF), with 479 registers outside the window at
+       SS; still open
    * - P11
      - Ingress hold against the clock source put four to six delay cells on
        each of 1,100 inputs.
@@ -125,8 +128,8 @@ and rows S1 to S6 from the second.
      - Port budgets count from the mean clock arrival, the HB delay cells are
        freed, and the hold area is budgeted by interface.
      - fast-corner hold after the clock tree, hold-buffer area by port group
-       (``make hold-check``, the hold report); on run P8 hold is met at FF
-       in both modes and hold-fix cells take 5.16% of cell area
+       (``make hold-check``, the hold report); on run P16 hold is met at FF
+       in both modes and hold-fix cells take 4.80% of cell area
    * - P12
      - The size rule picked the bank count from a saving that the plan's
        cell table did not show, and 3 banks had no floorplan.

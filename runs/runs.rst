@@ -102,6 +102,96 @@ are given once the stage that measures them has run.
      - 0 (1)
      - 0
      - 15,860
+   * - P9
+     - f9060ba and working tree
+     - routed, flow
+     - +24.6
+     - +62.3
+     - 0
+     - +5.1 (FF, flow)
+     - 0 (1)
+     - 0
+     - 15,746
+   * - P10
+     - before 9f2a9f1
+     - routed, flow
+     - +17.0
+     - +49.9
+     - 0
+     - +5.1 (FF, flow)
+     - 0 (1)
+     - 0
+     - 15,651
+   * - P11
+     - before 9f2a9f1
+     - routed, flow
+     - +22.2
+     - +43.5
+     - 0
+     - +8.0 (FF, flow)
+     - 0 (1)
+     - 0
+     - 15,910
+   * - P12
+     - before 32e179a
+     - routed, flow
+     - +10.9
+     - +34.3
+     - 0
+     - +8.0 (FF, flow)
+     - 0 (1)
+     - 0
+     - 16,003
+   * - P13
+     - 32e179a
+     - routed, flow
+     - +17.4
+     - +45.7
+     - 0
+     - +8.0 (FF, flow)
+     - 0 (1)
+     - 0
+     - 15,615
+   * - P14
+     - not kept
+     - routed, flow
+     - +18.9
+     - +79.3
+     - 0
+     - +8.0 (FF, flow)
+     - 0 (1)
+     - 0
+     - 15,785
+   * - P15
+     - not kept
+     - routed, flow
+     - +16.0
+     - +33.0
+     - 0
+     - +8.0 (FF, flow)
+     - 0 (1)
+     - 0
+     - 15,583
+   * - P16
+     - 54a6d37
+     - routed, whole sign-off
+     - +20.5
+     - +57.9
+     - 0
+     - +6.3 (func and shift, FF)
+     - 0 (1)
+     - 0
+     - 15,615
+   * - P17
+     - not kept
+     - routed, flow
+     - +24.2
+     - +25.6
+     - 0
+     - +8.0 (FF, flow)
+     - 0 (1)
+     - 0
+     - 15,586
 
 The records:
 
@@ -112,12 +202,23 @@ The records:
 - ``routed_first.rst``: run P6, the first clock tree, routing, GDS and
   whole sign-off run, with its report excerpts.
 - ``routed_second.rst``: runs P7 and P8, the flow changes between them and
-  P8's whole sign-off run, with its report excerpts, the project's own
-  checks and the layout picture ``egress_shaper_routed.png``.
+  P8's whole sign-off run, with its report excerpts and the project's own
+  checks.
+- ``clock_tree.rst``: runs P9 to P15 and P17, the diagnosis of the ``clk_core``
+  tree, the fixes tried and their figures, hold after the tree changes and
+  the test nets.
+- ``release.rst``: run P16, one ``make signoff`` from a clean checkout
+  with the flow of P13, its own checks, the sign-off command's whole run,
+  and the release run on the same build. The layout picture
+  ``egress_shaper_routed.png`` is P16's.
 
 From P6 on, slack is the sign-off command's, on extracted parasitics in
 every mode and corner, and TNS is the setup total of the missing
-endpoints.
+endpoints. Runs P9 to P15 and P17 were judged by the flow's own timing after the
+repair stage, on its own extraction with both corners loaded, and by the
+project's clock report; the sign-off command did not run on them. Their
+hold is the flow's worst fast-corner hold, which the repair pads to its
+margin.
 
 (1) No gcell edge is short of real tracks after global routing; 1,748
 edges in P8 exceed the capacity that is left once a quarter of each layer is
