@@ -258,8 +258,13 @@ layout at SS in shift mode:
 .. code-block:: text
 
    scan_en   28091 loads, 4 to 14 cells deep, insertion 195.8 to 1337.2 ps, slew at most 274.8 ps (SS, shift)
+   scan_clk      3 loads, 1 to 1 cells deep, insertion 97.3 to 111.5 ps, slew at most 118.6 ps (SS, shift)
 
 The repairs for wire length and slew still buffer the long nets of the
 tree's upper levels, which span the die, so some loads lie 14 cells from
 the pin. scan_en is held by case analysis in both modes and has no timing
-of its own.
+of its own. scan_clk's slew at the clock muxes is 118.6 ps, against about
+200 ps through the BUFx2 of P8, because the tree stage moves the
+``clk_mac`` and pclk muxes away from the pins (see P17). Shift timing
+passes on P16 (setup +1,725.9 ps, hold +6.3 ps at FF), and so does the
+scan-shift simulation through all 32 chains.

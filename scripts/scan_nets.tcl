@@ -1,4 +1,5 @@
-# usage: SCAN_DEF=build/layout/egress_shaper.def SCAN_SPEF=FILE openroad -exit scripts/scan_nets.tcl
+# usage: SCAN_DEF=build/layout/egress_shaper.def openroad -exit scripts/scan_nets.tcl
+# SCAN_SPEF skips the extraction.
 # Depth, insertion delay and slew of the scan_en tree and of scan_clk at
 # SS in shift mode, on the routed layout.
 
@@ -56,12 +57,14 @@ try {
   set ::clock_tree_built 1
   read_sdc [file join $repo_dir constraints shift.sdc]
   source $platform_dir/setRC.tcl
+  # the timer takes the extraction from a SPEF file
   if {$spef_file eq ""} {
+    set spef_file [file rootname $def_file]_scan_nets.spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  } else {
-    read_spef $spef_file
+    write_spef $spef_file
   }
+  read_spef $spef_file
 
   # scan_en is held by case analysis in both modes, so its tree is timed
   # here from an edge at the port
