@@ -260,12 +260,15 @@ Floorplan
 ---------
 
 The macros take 49,253 um\ :sup:`2` (32 x 16.72 x 84 + 4 x 8.93 x 42 + 4 x
-16.72 x 42). The data macros stand in two rows, flush with the north and
+16.72 x 42). The data macros stand in two rows along the north and
 south core edges, banks 0 and 1 in the north row and banks 2 and 3 in the
 south row. Each row holds eight facing pairs, one for each slice, with slice 0
 at the west. The even bank's macro is flipped (MY), so that both macros of a
 pair face one pin channel of 4 um (two 2 um halos), and the pairs abut back to
-back with 1 um between them. A row is then 8 x (2 x 16.72 + 4) + 7 x 1 =
+back with 1 um between them. The SRAM clock pin sits at the top end of the
+pin edge, so the north row is also flipped top to bottom (R180 and MX), and
+both rows bring their clock pins to the spine. The north row stands 24 nm
+below the core edge, which keeps its mirrored pins on the M4 tracks. A row is then 8 x (2 x 16.72 + 4) + 7 x 1 =
 306.5 um long.
 
 Between the rows runs a spine 85 um high. The slice's write register and
