@@ -88,7 +88,6 @@ Sign-off command's whole run
            note: the deck ran on 203 of the die's 1014 windows; --seed draws others
    PASS  routing      5 of 5 items passed, 1583 s
    PASS  clocks       16 of 16 items passed, 2926 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS egress_shaper: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
