@@ -28,7 +28,7 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tc
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
-.PHONY: ci-function ci-layout ci-signoff-layout views views-check branch-proofs unit-tests
+.PHONY: ci-function ci-layout ci-signoff-layout views views-check branch-proofs unit-tests clock-picture
 .PHONY: all synth floorplan place cts route repair gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
 	bench model xcheck early equiv equiv-routed ci signoff clean
 
@@ -132,6 +132,12 @@ cell-mix: repair
 picture: repair
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ROUTED)).def IMAGE=$(abspath runs/$(TOP)_routed.png) OUT_DIR=$(abspath $(LAYOUT_DIR)) \
 		$(OPENROAD) -exit flow/picture.tcl
+
+# the routed layout with the clk_core tree drawn over it
+clock-picture: repair
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ROUTED)).def OUT_DIR=$(abspath $(LAYOUT_DIR)) \
+		IMAGE=$(abspath runs/$(TOP)_clock_tree.png) SMALL_IMAGE=$(abspath doc/images/$(TOP)_clock_tree_small.png) \
+		$(OPENROAD) -exit flow/clock_picture.tcl
 
 # every own check once on a bad input made from the layout, on which it must fail
 check-scripts: repair
