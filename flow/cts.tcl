@@ -407,8 +407,16 @@ proc sink_leads {sinks} {
   return $leads
 }
 
+# The tap buffer stands at the driver of the net that it hangs on, so that
+# the net takes one pin and no wire.
 proc connect_routed {input net} {
   global_route -start_incremental
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      [$input getInst] setLocation $x $y
+    }
+  }
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
@@ -417,12 +425,12 @@ proc connect_routed {input net} {
   estimate_parasitics -global_routing
 }
 
-proc hang_on_tree {input sinks aim window tries radius} {
+proc hang_on_tree {input anchor sinks aim window tries radius} {
   lassign $window low high
-  lassign [[$input getInst] getLocation] input_x input_y
+  lassign $anchor input_x input_y
   set input_x [expr {$input_x / double($::dbu)}]
   set input_y [expr {$input_y / double($::dbu)}]
-  set offset 40.0
+  set offset 55.0
   set tried {}
   set best {}
   set best_miss 1e9
@@ -489,8 +497,12 @@ proc hang_on_tree {input sinks aim window tries radius} {
 # pin is 10 to 40 ps ahead of the register mean. The early edge spends setup
 # margin on the macro inputs for hold. On the first layout with the north row
 # mirrored, the leads came out up to 10 ps smaller at FF after routing than
-# on global routes here, so the window is aimed at its upper part.
+# on global routes here, so the window is aimed at its upper part. The
+# buffer is fed by a tap buffer at the driver of the tree net it hangs on.
+# Hung straight on the net, its wire of up to 130 um made the registers
+# of those nets up to 25 ps later than the evened tree had left them.
 set sram_buffer_master BUFx6f_ASAP7_75t_SL
+set sram_tap_master BUFx6f_ASAP7_75t_SL
 set sram_lead 28.0
 set sram_lead_window {18.0 36.0}
 set search_radius 120.0
@@ -521,9 +533,16 @@ foreach sram $srams {
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_master] ${buffer_name}_tap]
+  $tap setLocation $pin_x $buffer_y
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block "${buffer_name}_tap_net"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
   global_route -end_incremental
-  lassign [hang_on_tree [$buffer findITerm A] [get_pins "$name/clk"] $sram_lead $sram_lead_window \
-    $search_tries $search_radius] net leads
+  lassign [hang_on_tree [$tap findITerm A] [list $pin_x $buffer_y] [get_pins "$name/clk"] $sram_lead \
+    $sram_lead_window $search_tries $search_radius] net leads
   puts [format "%-70s on %-28s lead ss %5.1f ff %5.1f ps" $name [$net getName] [dict get $leads ss] [dict get $leads ff]]
 }
 
