@@ -67,7 +67,7 @@ place: floorplan
 		|| { tail -20 $(LAYOUT_DIR)/2_place.log; exit 1; })
 
 cts: place
-	$(call stage,cts,$(LAYOUT_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/cts.tcl,$(LAYOUT_DIR)/3_cts.odb,\
+	$(call stage,cts,$(LAYOUT_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl $(LAYOUT_STEPS) flow/cts.tcl,$(LAYOUT_DIR)/3_cts.odb,\
 		$(LAYOUT_ENV) $(PNR) flow/cts.tcl > $(LAYOUT_DIR)/3_cts.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/3_cts.log; exit 1; })
 
@@ -80,7 +80,7 @@ route: cts
 # detailed routing saved; an engineering change starts from here
 ROUTED := $(LAYOUT_DIR)/$(TOP)
 repair: route
-	$(call stage,repair,$(LAYOUT_DIR)/4_3_detail.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/repair.tcl,$(ROUTED).def $(ROUTED).v $(LAYOUT_DIR)/4_4_eco.odb,\
+	$(call stage,repair,$(LAYOUT_DIR)/4_3_detail.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl $(LAYOUT_STEPS) flow/repair.tcl,$(ROUTED).def $(ROUTED).v $(LAYOUT_DIR)/4_4_eco.odb,\
 		$(LAYOUT_ENV) $(PNR) flow/repair.tcl > $(LAYOUT_DIR)/5_repair.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/5_repair.log; exit 1; })
 

@@ -343,7 +343,7 @@ proc branch_offsets {} {
 lassign [branch_offsets] early late
 puts [format "clk_core branches from %+.1f to %+.1f ps of the register mean at ss, as built" $early $late]
 set clock_even_skew 30
-repair_clock_tree -no_timing -max_skew $clock_even_skew -rounds 4 -more_rounds
+even_clock_trees $clock_even_skew 4
 estimate_parasitics -global_routing
 size_clock_cells
 lassign [branch_offsets] early late

@@ -32,10 +32,9 @@ foreach inst [$block getInsts] {
 }
 file copy -force $out_dir/reports/4_3_route_drc.rpt $out_dir/reports/4_4_eco_drc.rpt
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -repair_args [list -skip_remap] -hold_args [list -hold_missed_only] \
-  -route_args [list -output_drc $out_dir/reports/4_4_eco_drc.rpt]
+repair_extracted_timing $routed_setup_margin $routed_hold_margin \
+  [list -ext_model_file $platform_dir/rcx_patterns.rules] [list -skip_remap] [list -hold_missed_only] \
+  [list -output_drc $out_dir/reports/4_4_eco_drc.rpt]
 set_dont_use $hold_cells
 set eco_count 0
 foreach inst [$block getInsts] {

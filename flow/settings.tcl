@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set repo_dir [file dirname $flow_dir]
+source $repo_dir/tools/layout_steps.tcl
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -21,6 +21,8 @@ export SIM4 SIM2
 
 # layout runner, one stage script a call, settings from the environment
 PNR := $(PNR_TOOL) -threads $(THREADS) -exit
+# the layout tool's own commands, behind procedures that the stage scripts call
+LAYOUT_STEPS := tools/layout_steps.tcl
 
 # synthesis: $(call synthesize,OUT_DIR,SDC,SOURCES)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(LIB_DIR) $(2) $(3)
