@@ -301,6 +301,9 @@ proc branch_head {iterm} {
 # model, and the timer found its tree up to 70 ps wide where the builder
 # reported 19 ps, with the ungated registers near the root up to 50 ps late.
 # The tree is evened out on the timer's delays, before the macros join it.
+# Evened only, or again, once they hang on it, with their buffers out of
+# the timing, it left the latest registers 7 to 10 ps later after routing
+# (runs P19 and P20).
 # Feeding each late branch from an earlier net nearby, through a buffer or
 # straight, was tried first and left the latest registers no earlier, since
 # every new load delayed the other branches of the net that took it.
@@ -348,37 +351,6 @@ estimate_parasitics -global_routing
 size_clock_cells
 lassign [branch_offsets] early late
 puts [format "clk_core branches from %+.1f to %+.1f ps of the register mean at ss, evened out" $early $late]
-
-# tree alignment
-# clk_mac is brought to the clk_core mean, since every transfer between them
-# carries the difference. So is pclk, although asynchronous, because scan_clk
-# drives all three trees in scan shift and every path between them would
-# need hold cells there. Delay goes in at the root, a buffer at a time. On
-# run P10 routing took 12 ps more off the clk_mac mean than off clk_core's,
-# so the aim is 10 ps behind the clk_core mean here.
-set align_buffer_master BUFx4f_ASAP7_75t_SL
-set align_step 22.0
-set align_bias 10.0
-set core_mean_ss [register_mean clk_core ss]
-foreach clock {clk_mac pclk} {
-  lassign [[dict get $clock_muxes $clock] getLocation] x y
-  set index 0
-  while {1} {
-    set lag [expr {$core_mean_ss - [register_mean $clock ss]}]
-    if {$lag + $align_bias < $align_step / 2 || $index >= 8} {
-      break
-    }
-    incr index
-    set root [dict get $root_nets $clock]
-    global_route -start_incremental
-    insert_buffer -buffer_cell $align_buffer_master -net [$root getName] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name ${clock}_align -net_name ${clock}_align
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-  }
-  puts [format "%s: %d alignment buffers, %.1f ps behind the clk_core mean at ss" $clock $index $lag]
-}
 
 # hanging on the register tree
 # A clock pin is moved to the register tree net that brings its sinks to
@@ -453,7 +425,8 @@ proc hang_on_tree {input anchor sinks aim window tries radius} {
     foreach driver $::drivers {
       lassign $driver net arrival x y
       set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
-      if {$distance > $radius || [$net getName] in $tried} {
+      if {$distance > $radius || [$net getName] in $tried || \
+          [dict exists $::host_taps [$net getName]] && [dict get $::host_taps [$net getName]] >= $::host_tap_limit} {
         continue
       }
       set cost [expr {abs($arrival + $offset - [dict get $::core_mean ss] + $aim) + 0.05 * $distance}]
@@ -489,6 +462,10 @@ proc hang_on_tree {input anchor sinks aim window tries radius} {
   if {[$input getNet] ne $net} {
     connect_routed $input $net
   }
+  if {[info exists start]} {
+    dict incr ::host_taps [$start getName] -1
+  }
+  dict incr ::host_taps [$net getName]
   return $best
 }
 
@@ -500,13 +477,17 @@ proc hang_on_tree {input anchor sinks aim window tries radius} {
 # on global routes here, so the window is aimed at its upper part. The
 # buffer is fed by a tap buffer at the driver of the tree net it hangs on.
 # Hung straight on the net, its wire of up to 130 um made the registers
-# of those nets up to 25 ps later than the evened tree had left them.
+# of those nets up to 25 ps later than the evened tree had left them. A net
+# takes two taps at most, since six on one net of run P18 left its
+# registers up to 23 ps late.
 set sram_buffer_master BUFx6f_ASAP7_75t_SL
 set sram_tap_master BUFx6f_ASAP7_75t_SL
 set sram_lead 28.0
 set sram_lead_window {18.0 36.0}
 set search_radius 120.0
 set search_tries 12
+set host_tap_limit 2
+set host_taps [dict create]
 set core_box [$block getCoreArea]
 set row_height_dbu [expr {round($row_height * $dbu)}]
 set halo_dbu [expr {round($macro_halo * $dbu)}]
@@ -544,6 +525,39 @@ foreach sram $srams {
   lassign [hang_on_tree [$tap findITerm A] [list $pin_x $buffer_y] [get_pins "$name/clk"] $sram_lead \
     $sram_lead_window $search_tries $search_radius] net leads
   puts [format "%-70s on %-28s lead ss %5.1f ff %5.1f ps" $name [$net getName] [dict get $leads ss] [dict get $leads ff]]
+}
+
+# tree alignment
+# clk_mac is brought to the clk_core mean, since every transfer between them
+# carries the difference. So is pclk, although asynchronous, because scan_clk
+# drives all three trees in scan shift and every path between them would
+# need hold cells there. Delay goes in at the root, a buffer at a time. On
+# run P10 routing took 12 ps more off the clk_mac mean than off clk_core's,
+# so its aim is 10 ps behind the clk_core mean here. Runs P16 and P18 left
+# pclk 11.6 ps behind here and 20.9 and 20.1 ps ahead after routing, so
+# its aim is 32 ps behind.
+set align_buffer_master BUFx4f_ASAP7_75t_SL
+set align_step 22.0
+set align_biases {clk_mac 10.0 pclk 32.0}
+set core_mean_ss [register_mean clk_core ss]
+foreach clock {clk_mac pclk} {
+  lassign [[dict get $clock_muxes $clock] getLocation] x y
+  set index 0
+  while {1} {
+    set lag [expr {$core_mean_ss - [register_mean $clock ss]}]
+    if {$lag + [dict get $align_biases $clock] < $align_step / 2 || $index >= 8} {
+      break
+    }
+    incr index
+    set root [dict get $root_nets $clock]
+    global_route -start_incremental
+    insert_buffer -buffer_cell $align_buffer_master -net [$root getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${clock}_align -net_name ${clock}_align
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  puts [format "%s: %d alignment buffers, %.1f ps behind the clk_core mean at ss" $clock $index $lag]
 }
 
 estimate_parasitics -placement
