@@ -21,3 +21,8 @@ proc repair_extracted_timing {setup_margin hold_margin extract_args repair_args 
     -extract_args $extract_args -repair_args $repair_args -hold_args $hold_args \
     -route_args $route_args
 }
+
+# extraction that the timer takes at once, without a SPEF file between
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
