@@ -28,8 +28,8 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tc
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
-.PHONY: ci-function ci-layout ci-signoff-layout views views-check branch-proofs unit-tests clock-picture
-.PHONY: all synth floorplan place cts route repair gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
+.PHONY: ci-function ci-layout ci-signoff-layout views views-check branch-proofs unit-tests clock-picture routed-evening clock-levels
+.PHONY: all synth floorplan place cts route clock repair gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
 	bench model xcheck early equiv equiv-routed ci signoff clean
 
 all: place
@@ -76,11 +76,37 @@ route: cts
 		$(LAYOUT_ENV) $(PNR) flow/route.tcl > $(LAYOUT_DIR)/4_route.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/4_route.log; exit 1; })
 
+# clk_core tree nets level by level, on the route stage's global routes and
+# after detailed routing, and the change between them
+CLOCK_LEVELS_DIR := $(BUILD)/clock_levels
+clock-levels: route
+	@mkdir -p $(CLOCK_LEVELS_DIR)
+	@for stage in 4_1_global 4_3_detail; do \
+		CLOCK_STAGE=$$stage CLOCK_LEVELS=$(abspath $(CLOCK_LEVELS_DIR))/clock_levels_$$stage.tsv \
+		$(LAYOUT_ENV) $(PNR) scripts/clock_levels.tcl > $(CLOCK_LEVELS_DIR)/$$stage.log 2>&1 \
+		|| { tail -20 $(CLOCK_LEVELS_DIR)/$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/clock_levels.py $(CLOCK_LEVELS_DIR)/clock_levels_4_1_global.tsv \
+		$(CLOCK_LEVELS_DIR)/clock_levels_4_3_detail.tsv | tee $(CLOCK_LEVELS_DIR)/summary.txt
+
+# trial: the trees evened out again on the detailed-routed database, and the
+# clock report on the result; not a stage of the flow
+routed-evening: route
+	$(LAYOUT_ENV) $(PNR) flow/routed_evening.tcl > $(LAYOUT_DIR)/4_3_even.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/4_3_even.log; exit 1; }
+	CLOCK_DEF=$(abspath $(LAYOUT_DIR))/4_3_even.def OUT_DIR=$(abspath $(LAYOUT_DIR)) $(OPENROAD) -exit scripts/clock_report.tcl
+
+# SRAM clock leads on extracted wires of the detailed-routed database
+clock: route
+	$(call stage,clock,$(LAYOUT_DIR)/4_3_detail.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl $(LAYOUT_STEPS) flow/clock_routed.tcl,$(LAYOUT_DIR)/4_3_clock.odb,\
+		$(LAYOUT_ENV) $(PNR) flow/clock_routed.tcl > $(LAYOUT_DIR)/4_3_clock.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/4_3_clock.log; exit 1; })
+
 # repair on extracted wires, fill and the routed views, on the database that
-# detailed routing saved; an engineering change starts from here
+# the clock stage saved; an engineering change starts from here
 ROUTED := $(LAYOUT_DIR)/$(TOP)
-repair: route
-	$(call stage,repair,$(LAYOUT_DIR)/4_3_detail.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl $(LAYOUT_STEPS) flow/repair.tcl,$(ROUTED).def $(ROUTED).v $(LAYOUT_DIR)/4_4_eco.odb,\
+repair: clock
+	$(call stage,repair,$(LAYOUT_DIR)/4_3_clock.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl $(LAYOUT_STEPS) flow/repair.tcl,$(ROUTED).def $(ROUTED).v $(LAYOUT_DIR)/4_4_eco.odb,\
 		$(LAYOUT_ENV) $(PNR) flow/repair.tcl > $(LAYOUT_DIR)/5_repair.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/5_repair.log; exit 1; })
 

@@ -306,11 +306,23 @@ The trees start at the clock-multiplexer wrappers. ``clk_core`` and
 within 20 ps of each other, because every transfer between them carries the
 difference between the trees. Skew in each domain is at most 60 ps over all
 its sinks, SRAM clock pins included, so every ``clk_core`` sink lies between
-40 ps before and 20 ps after the domain's mean arrival. SRAM clock pins are
-scheduled 10 to 40 ps early, and port registers lie within 20 ps of the mean.
-The early SRAM clock spends setup margin on the macro inputs, which have over
-300 ps to spare, on hold. Clock nets are routed on M5 and M6 with double
-spacing on the trunks.
+35 ps before and 25 ps after the domain's mean arrival. SRAM clock pins are
+scheduled 5 to 35 ps early at every corner, and port registers lie within
+20 ps of the mean. The early SRAM clock spends setup margin on the macro
+inputs, which have over 300 ps to spare, on hold.
+
+The lead of an SRAM clock pin falls by 5 to 15 ps from SS to FF, because the
+wires from the tree to the pin's buffer take a larger share of its delay at
+FF, where the cells are faster. A lead of 5 ps at FF still leaves the macro
+input hold to the hold repair, which meets it there with the flow's margin,
+so the leads are capped at 35 ps at SS, and the 5 ps that this frees goes to
+the late end of the register window. The clock stage on the routed database
+measures each lead on extracted wires and moves or slows the feed of any
+SRAM pin outside its lead. Each SRAM clock buffer is fed by a tap buffer at the driver of the
+tree net that it hangs on, and a net takes two taps at most, so that the
+SRAM wires add no load to the register branches. Clock nets that do not end
+at registers are routed on M5 to M7, with the tree builder's double spacing
+on the upper levels of the trunk.
 
 Power grid
 ----------

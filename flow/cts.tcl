@@ -144,35 +144,6 @@ clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones \
   -root_buf BUFx16f_ASAP7_75t_SL
 report_cts
 
-# arrival of the rising clock edge at a pin, midway between early and late
-proc clock_arrival {pin clock scene} {
-  sta::redirect_string_begin
-  report_arrival -scene $scene -digits 3 $pin
-  set text [sta::redirect_string_end]
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
-
-# mean arrival at the registers of a clock, macros and clock gates left out
-proc register_mean {clock scene} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
-      continue
-    }
-    set arrival [clock_arrival $pin $clock $scene]
-    if {$arrival ne ""} {
-      set total [expr {$total + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-
 # clock wires on global routes
 # Placement estimates put the leaves and the long macro clock nets 20 to
 # 60 ps off what extraction gives after routing, while global routes come

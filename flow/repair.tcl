@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-open_routed_stage 4_3_detail
+open_routed_stage 4_3_clock
 
 set block [ord::get_db_block]
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
@@ -30,7 +30,7 @@ set before_eco [dict create]
 foreach inst [$block getInsts] {
   dict set before_eco [$inst getName] 1
 }
-file copy -force $out_dir/reports/4_3_route_drc.rpt $out_dir/reports/4_4_eco_drc.rpt
+file copy -force $out_dir/reports/4_3_clock_drc.rpt $out_dir/reports/4_4_eco_drc.rpt
 unset_dont_use $hold_cells
 repair_extracted_timing $routed_setup_margin $routed_hold_margin \
   [list -ext_model_file $platform_dir/rcx_patterns.rules] [list -skip_remap] [list -hold_missed_only] \

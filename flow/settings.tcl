@@ -187,6 +187,35 @@ proc open_routed_stage {name} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# arrival of the rising clock edge at a pin, midway between early and late
+proc clock_arrival {pin clock scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# mean arrival at the registers of a clock, macros and clock gates left out
+proc register_mean {clock scene} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [clock_arrival $pin $clock $scene]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
 # groups of at most limit pins, split in halves across the longer side;
 # each pin is a list of iterm, x and y
 proc split_bank {sinks limit} {

@@ -6,10 +6,10 @@ source [file join [file dirname [file normalize [info script]]] .. flow settings
 set insertion_limit 380.0
 set skew_limit 60.0
 set tree_difference_limit 20.0
-set window_early 40.0
-set window_late 20.0
-set sram_lead_min 10.0
-set sram_lead_max 40.0
+set window_early 35.0
+set window_late 25.0
+set sram_lead_min 5.0
+set sram_lead_max 35.0
 set port_window 20.0
 
 set clocks {clk_core clk_mac pclk}
