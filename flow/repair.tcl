@@ -13,9 +13,10 @@ file mkdir $out_dir/reports
 # the hold margin are padded. The sign-off timer, one corner a session on its
 # own extraction, read fast-corner hold up to 4 ps below this stage on run
 # P10 and up to 9.5 ps on the ingress inputs of run P9, where the port budgets
-# took another reference register, so hold gets 8 ps.
+# took another reference register, and 8.6 ps on a scan input of run P22,
+# so hold gets 10 ps.
 set routed_setup_margin 5
-set routed_hold_margin 8
+set routed_hold_margin 10
 define_process_corner -ext_model_index 0 X
 # Port budgets are taken against the register nearest the mean clock
 # arrival, which the constraints pick when they are read. On the first
