@@ -114,13 +114,14 @@ and rows S1 to S6 from the second.
        ``clk_core`` over 70 ps against its 60 ps limit.
      - high
      - One window from 40 ps before to 20 ps after the mean for every sink,
-       SRAM clock pins 10 to 40 ps early, port registers within 20 ps.
+       SRAM clock pins 10 to 40 ps early, port registers within 20 ps. At
+       release 1.1 the split is 35 ps before to 25 ps after, SRAM clock pins
+       5 to 35 ps early, with each SRAM clock buffer fed by a tap buffer.
      - skew measurement over every ``clk_core`` sink after the clock tree, at
-       every corner (``make clock-report``); best figure, run P16 (the flow
-       of run P13): SRAM clock pins 10.3 to 36.2 ps early and port registers
-       within 14.5 ps at every corner, but ``clk_core`` skew 72.2 ps at SS
-       (50.7 at TT, 43.4 at FF), with 479 registers outside the window at
-       SS; still open
+       every corner (``make clock-report``); run P23: ``clk_core`` skew 54.8
+       ps at SS (44.6 at TT, 40.1 at FF), registers 14.3 ps before to 22.1 ps
+       after the mean, SRAM clock pins 8.1 to 32.7 ps early and port
+       registers within 13.6 ps at every corner; closed (P16 had 72.2 ps)
    * - P11
      - Ingress hold against the clock source put four to six delay cells on
        each of 1,100 inputs.

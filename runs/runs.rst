@@ -192,6 +192,56 @@ are given once the stage that measures them has run.
      - 0 (1)
      - 0
      - 15,586
+   * - P18
+     - 886b49a
+     - routed, flow
+     - +26.5
+     - +45.0
+     - 0
+     - +8.0 (FF, flow)
+     - 0 (1)
+     - 0
+     - (2)
+   * - P19
+     - not kept
+     - routed, flow
+     - +12.9
+     - +66.7
+     - 0
+     - +8.0 (FF, flow)
+     - 0 (1)
+     - 0
+     - (2)
+   * - P20
+     - not kept
+     - routed, flow
+     - +4.3
+     - +6.9
+     - 0
+     - +8.0 (FF, flow)
+     - 0 (1)
+     - 0
+     - (2)
+   * - P21
+     - e0a31a8
+     - routed, flow
+     - +27.7
+     - +40.7
+     - 0
+     - +8.0 (FF, flow)
+     - 0 (1)
+     - 0
+     - (2)
+   * - P22
+     - 9cc7693
+     - routed, flow
+     - +27.6
+     - +40.7
+     - 0
+     - +8.0 (FF, flow)
+     - 0 (1)
+     - 0
+     - 15,707
 
 The records:
 
@@ -204,9 +254,10 @@ The records:
 - ``routed_second.rst``: runs P7 and P8, the flow changes between them and
   P8's whole sign-off run, with its report excerpts and the project's own
   checks.
-- ``clock_tree.rst``: runs P9 to P15 and P17, the diagnosis of the ``clk_core``
-  tree, the fixes tried and their figures, hold after the tree changes and
-  the test nets.
+- ``clock_tree.rst``: runs P9 to P15, P17 and P18 to P22, the diagnosis of
+  the ``clk_core`` tree, the measurement of its nets on global and detailed
+  routes, the fixes tried and their figures, the trials of an evening on the
+  routed database, hold after the tree changes and the test nets.
 - ``release.rst``: run P16, one ``make signoff`` from a clean checkout
   with the flow of P13, its own checks, the sign-off command's whole run,
   and the release run on the same build. The layout picture
@@ -214,7 +265,7 @@ The records:
 
 From P6 on, slack is the sign-off command's, on extracted parasitics in
 every mode and corner, and TNS is the setup total of the missing
-endpoints. Runs P9 to P15 and P17 were judged by the flow's own timing after the
+endpoints. Runs P9 to P15, P17 and P18 to P22 were judged by the flow's own timing after the
 repair stage, on its own extraction with both corners loaded, and by the
 project's clock report; the sign-off command did not run on them. Their
 hold is the flow's worst fast-corner hold, which the repair pads to its
@@ -224,3 +275,5 @@ margin.
 edges in P8 exceed the capacity that is left once a quarter of each layer is
 kept back for the detailed router, by 1,827 tracks in all, and detailed
 routing ends with no violations.
+
+(2) Not measured: their build folders were later reused by other runs.
