@@ -25,18 +25,16 @@ its ports and registers in the interface specification.
      - 250.560
      - 94,982.3
 
-Measured figures in these notes come from run P16, the release candidate,
-which ``make signoff SIGNOFF_ARGS=--record`` built from a clean checkout of
-commit 54a6d37, and from the sign-off command's whole run on that layout.
+Measured figures in these notes come from run P23, release 1.1, which
+``make signoff SIGNOFF_ARGS=--record`` built from a clean checkout of
+commit 9970371, and from the sign-off command's whole run on that layout.
 Every table that holds them names the run in its title, so that a later
-run's figures can replace them table by table. P16 gave the same clock
-report, hold-fix area and ``scan_en`` figures as run P13, whose tree the flow
-keeps. The sign-off command's whole run on P16 gave SIGNOFF PASS in both
-modes at SS, TT and FF. ``make signoff`` still failed, because the project's
-clock report failed, so P16 does not sign the block off. The block misses
-the specification's clock-tree targets, as the tables under Clocks show.
-Figures that rest on the SRAMs' typical-only timing views are estimates,
-and are listed under Estimates.
+run's figures can replace them table by table. The sign-off command's whole
+run on P23 gave SIGNOFF PASS in both modes at SS, TT and FF. Every own check
+passed as well, the project's clock report included, so ``make signoff``
+passed on P23. The block meets the specification's clock-tree targets, as
+the tables under Clocks show. Figures that rest on the SRAMs' typical-only
+timing views are estimates, and are listed under Estimates.
 
 Pins
 ----
@@ -47,12 +45,12 @@ alternate between M5 and M7. Data bits run in slice order from the north end
 (bit 0 at the top), and the handshake and sideband pins sit between slices 3
 and 4. The east edge mirrors the west edge bit for bit, so that a beat runs
 straight across the block. The pin positions are those that the floorplan
-stage gave run P16, and the ranges below are the same as in run P8. The
-scan pins on the south edge start with ``scan_en`` and ``scan_mode``,
-followed by ``scan_in[k]`` and ``scan_out[k]`` in pairs from k = 0 at the
-west.
+stage gave run P23. They are the same as in run P16, and the ranges below
+are the same as in run P8. The scan pins on the south edge start with
+``scan_en`` and ``scan_mode``, followed by ``scan_in[k]`` and
+``scan_out[k]`` in pairs from k = 0 at the west.
 
-.. list-table:: Signal pins, from the routed DEF of run P16 (commit 54a6d37), pin centres along the edge in um
+.. list-table:: Signal pins, from the routed DEF of run P23 (commit 9970371), pin centres along the edge in um
    :header-rows: 1
    :widths: 46 10 12 32
 
@@ -143,10 +141,11 @@ crossing to or from ``pclk`` passes a synchronizer or a held handshake, so
 Each tree starts at a clock multiplexer behind its clock pin, which selects
 ``scan_clk`` when ``scan_mode`` is 1. The place stage puts each multiplexer
 at the spine straight above its pin. The clock-tree stage does not hold
-them in place, and in P16 it moved the ``clk_mac`` and ``pclk`` multiplexers
-about 83 um and 96 um from there, so those two clocks reach their
-multiplexers on longer port wires than planned. Holding them in place gave
-more misses in the clock report (run P17), so the flow leaves them free.
+them in place, and in P23 it moved the ``clk_mac`` and ``pclk`` multiplexers
+about 83 um and 96 um from there and the ``clk_core`` multiplexer about
+15 um, so those clocks reach their multiplexers on longer port wires than
+planned. Holding them in place gave more misses in the clock report (run
+P17), so the flow leaves them free.
 The port budgets count from the mean arrival of the clock at the block's
 registers (see Port budgets), so the chip's tree should treat each clock pin
 as one sink whose insertion is the block's mean arrival in the table
@@ -154,7 +153,7 @@ below. The chip register on the far side
 of an interface is then clocked at the same instant as the block's mean. The
 insertion changes with the corner, so this balance holds at every corner
 only if the chip's own tree scales in the same way. The two fast means lie
-within 3 ps of each other at every corner, so one balance target serves both
+at most 1.0 ps apart at every corner, so one balance target serves both
 pins.
 
 The figures are those of the project's clock report on the extracted layout,
@@ -163,7 +162,7 @@ assume, so they include that driver's delay, which the chip's own driver
 replaces. The mean is taken over the domain's registers, and the earliest
 and latest arrival and the skew over its registers and SRAM clock pins.
 
-.. list-table:: Clock insertion in ps, run P16 (commit 54a6d37), project's clock report
+.. list-table:: Clock insertion in ps, run P23 (commit 9970371), project's clock report
    :header-rows: 1
 
    * - Clock
@@ -174,67 +173,73 @@ and latest arrival and the skew over its registers and SRAM clock pins.
      - Skew
    * - ``clk_core``
      - SS
-     - 312.7
-     - 276.5
-     - 348.7
-     - 72.2
+     - 311.4
+     - 278.7
+     - 333.5
+     - 54.8
    * - ``clk_core``
      - TT
-     - 232.7
-     - 206.9
-     - 257.6
-     - 50.7
+     - 232.2
+     - 206.2
+     - 250.8
+     - 44.6
    * - ``clk_core``
      - FF
      - 188.2
-     - 166.3
-     - 209.7
-     - 43.4
+     - 166.4
+     - 206.4
+     - 40.1
    * - ``clk_mac``
      - SS
-     - 315.5
-     - 307.4
-     - 341.4
-     - 34.0
+     - 312.4
+     - 304.4
+     - 334.0
+     - 29.5
    * - ``clk_mac``
      - TT
-     - 234.5
+     - 232.1
+     - 225.7
+     - 251.9
+     - 26.2
+   * - ``clk_mac``
+     - FF
+     - 188.8
+     - 183.3
+     - 207.7
+     - 24.4
+   * - ``pclk``
+     - SS
+     - 304.9
+     - 301.0
+     - 310.1
+     - 9.1
+   * - ``pclk``
+     - TT
+     - 223.6
+     - 220.5
      - 227.8
-     - 258.3
-     - 30.4
-   * - ``clk_mac``
-     - FF
-     - 190.7
-     - 184.9
-     - 213.4
-     - 28.5
-   * - ``pclk``
-     - SS
-     - 291.9
-     - 288.0
-     - 296.7
-     - 8.7
-   * - ``pclk``
-     - TT
-     - 213.9
-     - 211.0
-     - 218.0
-     - 7.1
+     - 7.3
    * - ``pclk``
      - FF
-     - 171.9
-     - 169.3
-     - 176.0
+     - 179.5
+     - 176.9
+     - 183.6
      - 6.7
 
 The latest arrival stays under the specification's 380 ps at every corner,
-and ``clk_mac`` and ``pclk`` meet the 60 ps skew target. ``clk_core`` skew is
-72.2 ps at SS, over the target, and within it at TT and FF. Its SRAM clock
-pins and port registers meet their windows of the specification, section
-Clock trees, at every corner, while some of its registers lie more than
-20 ps after the mean at every corner.
+and every domain meets the 60 ps skew target at every corner, ``clk_core``
+with 54.8 ps at SS. The specification, section Clock trees, splits that
+budget for ``clk_core`` so that every sink lies between 35 ps before and
+25 ps after the mean, with SRAM clock pins 5 to 35 ps early and port
+registers within 20 ps of it. All three windows are met at every corner.
 
-.. list-table:: ``clk_core`` sinks against the mean in ps, run P16 (commit 54a6d37), project's clock report
+Each SRAM clock buffer is fed by a tap buffer at the driver of the tree net
+that it hangs on. The clock stage on the routed database measures each SRAM
+lead on extracted wires and moves or slows the feed of a pin outside its
+lead. In P23 it moved two taps up to the net above and took three cells to
+a slower flavour.
+
+.. list-table:: ``clk_core`` sinks against the mean in ps, run P23 (commit 9970371), project's clock report
    :header-rows: 1
    :widths: 19 21 20 20 20
 
@@ -244,32 +249,30 @@ Clock trees, at every corner, while some of its registers lie more than
      - TT
      - FF
    * - Registers (22,405)
-     - 40 before to 20 after
-     - 17.0 before to 36.0 after, 479 outside
-     - 12.6 before to 24.9 after, 71 outside
-     - 10.2 before to 21.5 after, 16 outside
+     - 35 before to 25 after
+     - 14.3 before to 22.1 after
+     - 10.6 before to 18.6 after
+     - 9.9 before to 18.3 after
    * - Port registers (1,132)
      - within 20
-     - 12.1 before to 14.5 after
-     - 8.4 before to 10.8 after
-     - 8.5 before to 9.8 after
+     - 10.8 before to 13.6 after
+     - 7.7 before to 11.2 after
+     - 7.8 before to 10.5 after
    * - SRAM clock pins (40)
-     - 10 to 40 early
-     - 18.1 to 36.2 early
-     - 13.5 to 25.7 early
-     - 10.3 to 21.9 early
+     - 5 to 35 early
+     - 12.0 to 32.7 early
+     - 11.2 to 26.1 early
+     - 8.1 to 21.8 early
 
-The clock report fails on P16 with five misses: ``clk_core`` skew at SS, the
-registers outside the window at SS, TT and FF, and the ``pclk`` mean, which
-lies 20.9 ps ahead of the ``clk_core`` mean at SS against 20 ps. ``pclk`` is
-held near ``clk_core`` because ``scan_clk`` drives all three trees in shift.
-The sign-off command accepts the trees, and the misses stay open items of
-the block.
+The clock report passes on P23 with no miss. The ``pclk`` mean lies 6.5 ps
+ahead of the ``clk_core`` mean at SS and 8.7 ps at TT and FF, against
+20 ps. ``pclk`` is held near ``clk_core`` because ``scan_clk`` drives all
+three trees in shift.
 
 ``pclk`` and ``scan_clk`` need no balancing against the chip's fast clocks.
 The APB budget leaves 5 ns of the 10 ns ``pclk`` period outside the block,
 and scan shift runs at 5 ns. At SS ``scan_clk`` reaches the registers
-282.7 to 428.0 ps after its pin (``scripts/scan_nets.tcl`` on P16, see
+292.4 to 411.0 ps after its pin (``scripts/scan_nets.tcl`` on P23, see
 Scan), and the Liberty views for shift carry its insertion at each corner.
 
 Resets
@@ -282,7 +285,7 @@ the modules ``es_reset_sync``, ``es_handshake_reset``, ``es_config_sync``,
 which states the behaviour at the ports in full. The testbench resets each
 domain alone in mid-traffic and accesses each domain in the first cycle after
 its reset. Those runs passed on the RTL and, in the sign-off command's
-gate-level simulation of run P16, on the routed netlist.
+gate-level simulation of run P23, on the routed netlist.
 
 Each domain has its own active-low reset pin (``rst_core_n``, ``rst_mac_n``,
 ``rst_apb_n``). A reset is asserted asynchronously and released through a
@@ -415,7 +418,7 @@ functional constraints hold ``scan_in`` at 0, so the chip should drive it low
 in functional mode. ``scan_out`` is bounded to 714 ps only to keep its nets
 short.
 
-.. list-table:: Worst slack in ps on extracted wires, run P16 (commit 54a6d37), sign-off command
+.. list-table:: Worst slack in ps on extracted wires, run P23 (commit 9970371), sign-off command
    :header-rows: 1
 
    * - Mode
@@ -424,21 +427,21 @@ short.
      - Hold at TT
      - Hold at FF
    * - ``func``
-     - +20.5 (``clk_core``), +57.9 (``clk_mac``), +3,783.5 (``pclk``)
-     - +14.5
-     - +10.2
-     - +6.3
+     - +28.7 (``clk_core``), +44.7 (``clk_mac``), +3,805.4 (``pclk``)
+     - +22.1
+     - +14.4
+     - +7.6
    * - ``shift``
-     - +669.8 (``rst_apb_n`` to ``apb_pready``), +1,725.9 (registers)
-     - +12.9
-     - +10.2
-     - +6.3
+     - +668.8 (``rst_apb_n`` to ``apb_pready``), +1,763.0 (registers)
+     - +10.6
+     - +9.9
+     - +4.8
 
 The worst ``clk_core`` setup path starts at a link SRAM's read data, so that
-figure is an estimate (see Estimates). Hold is met with 749.1 um\ :sup:`2` of
-hold-fix cells, 4.80% of the standard-cell area against the specification's
-7% (``make hold-check`` on P16). A third of it is on scan shift and more
-than a quarter on the ingress inputs.
+figure is an estimate (see Estimates). Hold is met with 1,056.7 um\ :sup:`2`
+of hold-fix cells, 6.66% of the standard-cell area against the
+specification's 7% (``make hold-check`` on P23). Two fifths of it is on scan
+shift, a third on other paths and a fifth on the ingress inputs.
 
 Power
 -----
@@ -448,7 +451,7 @@ height of the core. Below them an M8 mesh and M5 to M7 straps reach the M1
 and M2 rails and the SRAMs' M4 supply pins. The specification, section
 Power grid, gives the widths and pitches of every layer.
 
-.. list-table:: Supply pins, from the routed DEF of run P16 (commit 54a6d37)
+.. list-table:: Supply pins, from the routed DEF of run P23 (commit 9970371)
    :header-rows: 1
 
    * - Net
@@ -505,7 +508,7 @@ macro counts 4.0 mW and each 256x64 or 256x34 macro 2.0 mW. These figures are
 estimates, because the SRAMs' power is what the specification states and not
 a characterised value.
 
-.. list-table:: Power and static IR drop at TT, run P16 (commit 54a6d37), sign-off command
+.. list-table:: Power and static IR drop at TT, run P23 (commit 9970371), sign-off command
    :header-rows: 1
 
    * - Item
@@ -525,7 +528,7 @@ The drop counts from the landing pads down. Drops above them (bumps, package
 and any chip wiring between bump and pad) add to it, so the specification's
 2% per rail is shared between the chip and the block, and the two shares
 must add up to 2%. The block's share is what its analysis measures from the
-pads, 1.95% on VDD in run P16. That leaves 0.05% (about 0.4 mV) above the
+pads, 1.95% on VDD in run P23. That leaves 0.05% (about 0.4 mV) above the
 pads. A chip whose drop above the pads is larger needs a smaller share for
 the block, which takes a denser feed or a wider M9 in the block and a new IR
 analysis.
@@ -544,7 +547,7 @@ the domains in proportion to their flops, so the lengths below follow from
 the flop count of each domain. The chain order of a build is written to
 ``build/layout/chains.txt``.
 
-.. list-table:: Scan chains of run P16 (commit 54a6d37), from ``build/layout/chains.txt``
+.. list-table:: Scan chains of run P23 (commit 9970371), from ``build/layout/chains.txt``
    :header-rows: 1
 
    * - Chains
@@ -585,7 +588,7 @@ gate open through its test enable, and ``scan_clk`` drives all three trees
 through the clock multiplexers. The multiplexers have no glitch protection,
 so ``scan_mode`` may change only while the clocks are stopped. Shift is
 timed at 200 MHz with its hold met at SS, TT and FF (see the slack table
-under Port budgets). The scan-shift simulation of P16 moved data through
+under Port budgets). The scan-shift simulation of P23 moved data through
 all 32 chains in 1,016 cycles, four-state, on the routed netlist.
 
 The place stage (``flow/place.tcl``) builds the buffering of two scan
@@ -604,11 +607,11 @@ nets itself:
   which is a ``BUFx6f_ASAP7_75t_SL`` clock buffer kept out of later repair.
 
 The clock-tree stage adds 465 copies of clock gates, so the routed
-``scan_en`` tree of P16 has 28,091 loads. The repairs for wire length and
+``scan_en`` tree of P23 has 28,091 loads. The repairs for wire length and
 slew still buffer the long nets of the tree's upper levels, which span the
-die, so the loads lie 4 to 14 cells from the pin.
+die, so the loads lie 4 to 13 cells from the pin.
 
-.. list-table:: Scan nets of run P16 at SS in shift, ``scripts/scan_nets.tcl`` on the clock report's extraction
+.. list-table:: Scan nets of run P23 at SS in shift, ``scripts/scan_nets.tcl`` on the clock report's extraction
    :header-rows: 1
 
    * - Net
@@ -618,19 +621,19 @@ die, so the loads lie 4 to 14 cells from the pin.
      - Slew, at most (ps)
    * - ``scan_en``
      - 28,091
-     - 4 to 14
-     - 195.8 to 1,337.2
-     - 274.8
+     - 4 to 13
+     - 200.4 to 1,300.9
+     - 282.3
    * - ``scan_clk``, to the clock multiplexers
      - 3
      - 1
-     - 97.3 to 111.5
-     - 118.6
+     - 95.6 to 108.5
+     - 108.7
 
 Capture is not a timed mode. Neither the capture cycle nor the change of
 ``scan_en`` between shift and capture was timed, and no test patterns exist.
 The tester must give ``scan_en`` time to settle through its tree before the
-first capture or shift edge, at least 1.34 ns at SS by the table above.
+first capture or shift edge, at least 1.30 ns at SS by the table above.
 
 Estimates
 ---------
@@ -696,7 +699,7 @@ views`` and ``make views-check`` on its own database.
        the repair stage writes. ASAP7's extraction rules hold one model, so
        the same parasitics serve SS, TT and FF. This extraction reads more
        wire capacitance than the sign-off command's own, about 7.6% more on
-       run P9 and 7.1% on P16 (313.5 against 292.7 pF in all), so timing on
+       run P9 and 7.2% on P23 (314.2 against 293.2 pF in all), so timing on
        it differs slightly from sign-off's.
    * - SDC, ``func`` and ``shift``
      - The block's constraints as the timer read them on the routed
@@ -714,7 +717,7 @@ read at a sharp clock edge and with no load beyond the pin's own, and they
 include the block's insertion at the corner, without any driver at the
 clock pin.
 
-.. list-table:: Clock to output in ps, run P16 (commit 54a6d37), Liberty views
+.. list-table:: Clock to output in ps, run P23 (commit 9970371), Liberty views
    :header-rows: 1
    :widths: 14 30 14 14 14 14
 
@@ -727,41 +730,41 @@ clock pin.
    * - ``func``
      - ``in_ready``
      - ``clk_core``
-     - 410.1 to 431.0
-     - 306.4 to 322.4
-     - 247.7 to 260.8
+     - 422.0 to 444.5
+     - 315.4 to 331.2
+     - 254.8 to 268.1
    * - ``func``
      - ``out_*`` (1,102)
      - ``clk_mac``
-     - 334.5 to 432.8
-     - 257.1 to 325.8
-     - 213.9 to 268.5
+     - 353.7 to 472.2
+     - 269.3 to 351.8
+     - 222.3 to 283.4
    * - ``func``
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
-     - 358.1 to 529.0
-     - 274.0 to 383.6
-     - 226.4 to 301.9
+     - 373.6 to 542.9
+     - 285.4 to 392.6
+     - 236.0 to 309.4
    * - ``func``
      - ``scan_out[31:0]``, each on its chain's clock
      - all three
-     - 410.9 to 831.5
-     - 307.5 to 618.9
-     - 249.3 to 500.6
+     - 401.0 to 824.3
+     - 301.7 to 613.5
+     - 245.8 to 494.5
    * - ``shift``
      - ``in_ready``, ``out_*``, ``apb_*``
      - ``scan_clk``
-     - 377.5 to 574.5
-     - 284.6 to 413.4
-     - 233.9 to 324.3
+     - 394.4 to 584.9
+     - 295.5 to 420.0
+     - 241.3 to 329.8
    * - ``shift``
      - ``scan_out[31:0]``
      - ``scan_clk``
-     - 469.6 to 889.9
-     - 348.4 to 659.7
-     - 281.8 to 533.1
+     - 456.2 to 879.2
+     - 340.1 to 651.4
+     - 276.3 to 524.6
 
-``make views-check`` ran on P16 and passed. It found the abstract's 2,367
+``make views-check`` ran on P23 and passed. It found the abstract's 2,367
 signal pins on their sides and layers within 0.001 um of the routed DEF, with
 both supply pins on their M8 and M9 straps and M1 to M7 blocked. It compared
 the port figures of each of the six Liberty views with flat timing of the
@@ -771,40 +774,44 @@ pessimistic, on the hold check of ``apb_pwdata[1]`` at SS in shift. The
 same check failed, as it must, on views of the same layout with one pin
 moved.
 
-Hold at FF is met by +6.3 ps in both modes on the sign-off command's
-extraction, less than the 8 ps that the repair stage keeps on its own, so
-the chip should time the block flat with its netlist and SPEF rather than
-rely on the Liberty views alone.
+Hold at FF is met by +7.6 ps in ``func`` and +4.8 ps in ``shift`` on the
+sign-off command's extraction, less than the 10 ps that the repair stage
+keeps on its own, so the chip should time the block flat with its netlist
+and SPEF rather than rely on the Liberty views alone.
 
 Engineering changes
 -------------------
 
-Routing and the repair after it are two stages. The route stage
+Routing, the clock stage and the repair are three stages. The route stage
 (``make route``, ``flow/route.tcl``) ends at detailed routing and saves
-``build/layout/4_3_detail.odb``. The repair stage (``make repair``,
-``flow/repair.tcl``) opens that database in both modes at SS and FF,
-extracts the wires and reads the constraints again on them, so that every
-port budget takes its reference register on extracted wires. It repairs
-setup with a 5 ps margin and hold with an 8 ps margin, round by round,
-routing again where cells changed and extracting again, and saves
-``4_4_eco.odb``. The hold margin covers the sign-off timer's other reading
-of the same layout, one corner a session on its own extraction, with the
-reference registers picked for that corner alone. The stage then places
-fill, connects the supplies and saves ``5_final.odb`` together with the
-routed DEF and netlist, and last extracts the wires and writes the SPEF.
-``5_final.odb`` is the database of the released layout. Every run from P9
-on has used the separate stage. In P16 it added 1,564 cells in two rounds
-(1,464 and then 100 hold buffers, with 106 cells resized), and left setup
-at +17.4 ps and hold at +8.0 ps on its own extraction.
+``build/layout/4_3_detail.odb``. The clock stage (``make clock``,
+``flow/clock_routed.tcl``) opens that database, measures the lead of each
+SRAM clock pin on extracted wires at SS and FF, moves or slows the feed of
+a pin outside its lead, routes the changed nets again and saves
+``4_3_clock.odb``. The repair stage (``make repair``, ``flow/repair.tcl``)
+opens the clock stage's database in both modes at SS and FF, extracts the
+wires and reads the constraints again on them, so that every port budget
+takes its reference register on extracted wires. It repairs setup with a
+5 ps margin and hold with a 10 ps margin, round by round, routing again
+where cells changed and extracting again, and saves ``4_4_eco.odb``. The
+hold margin covers the sign-off timer's other reading of the same layout,
+one corner a session on its own extraction, with the reference registers
+picked for that corner alone. The stage then places fill, connects the
+supplies and saves ``5_final.odb`` together with the routed DEF and
+netlist, and last extracts the wires and writes the SPEF. ``5_final.odb``
+is the database of the released layout. Every run from P9 on has used the
+separate repair stage, and every run from P22 on the clock stage. In P23
+the clock stage moved two SRAM taps up and took three cells to a slower
+flavour. The repair stage added 4,653 cells in two rounds (4,493 and then
+160 hold buffers, with 10 cells resized), and left setup at +27.6 ps and
+hold at +10.0 ps on its own extraction.
 
 A later change, functional or metal-only, is made as an engineering change on
 the frozen design. No change is open now. The RTL, the testbench and the
 flow scripts of the released layout stay as they are, so that ``make``
 rebuilds the same database. CI rebuilt run P8's routed DEF with the same
-SHA-256 from an empty build folder, and P16, built from a clean checkout,
-gave the same clock report, hold-fix area and ``scan_en`` figures as run P13.
-The SHA-256 of P16's routed DEF is
-``7ed6c61460867cbb32bb5fdab622173fb43d1498243bdccc20c3a58e5e6a5977``. A
+SHA-256 from an empty build folder. The SHA-256 of P23's routed DEF is
+``3c304b278b731092e39f1c246379ef17e5e7ca81cca7830b5a0d19b5891c58d7``. A
 change starts only after the rebuilt DEF has been compared with the released
 one. Ports, pins, pin order and outline stay frozen, so the chip's floorplan
 and the LEF abstract keep their shape through any change.
@@ -873,7 +880,7 @@ in ``signoff/pending`` under its own name.
 No tool computes a functional patch. The patched RTL is synthesized, the
 fan-in cones of the changed registers are copied into the database, and
 gates left without a load are removed. Registers keep their names between
-the two netlists, while gates and nets do not. The layout of run P16 holds no
+the two netlists, while gates and nets do not. The layout of run P23 holds no
 spare cells, so a metal-only change can only reconnect cells that are
 already placed.
 
@@ -898,29 +905,30 @@ The script goes through these steps on its copy of the routed database:
 
 Make then merges the GDS and runs the project's own checks and the change's
 sign-off configuration, and ``make views`` and ``make views-check`` build
-and check the views from the change's database. Because hold at FF has only
-6.3 ps of margin, every change is closed with hold at all three corners in
-both modes before the views go to the chip.
+and check the views from the change's database. Because hold at FF in
+shift has only 4.8 ps of margin, every change is closed with hold at all
+three corners in both modes before the views go to the chip.
 
 What was run and what was not
 -----------------------------
 
-No flow was run for these notes. Their figures were read from run P16's
+No flow was run for these notes. Their figures were read from run P23's
 log and build folder: the project's own checks that ``make signoff`` ran,
-the routed DEF, the chain order, the Liberty views after ``make
-views-check`` and the reports of the sign-off command's whole run. The
-scan-net figures come from ``scripts/scan_nets.tcl``, run on P16's routed
-DEF outside its build folder. The figures of runs P9, P13 and P17 come
-from the run record Clock-tree closure, runs P9 to P17.
+the logs of the clock and repair stages, the placed and routed DEF, the
+chain order, the Liberty views and SPEF after ``make views-check`` and the
+reports of the sign-off command's whole run. The scan-net figures come from
+``scripts/scan_nets.tcl``, run on copies of P23's routed DEF and of the
+clock report's extraction outside its build folder. The pins were compared
+with the routed DEF of run P16. The figures of runs P9, P17 and P22 come
+from the run record Clock-tree closure, runs P9 to P23.
 
-On run P16 the sign-off command's whole run passed every check that applied,
+On run P23 the sign-off command's whole run passed every check that applied,
 including slack, electrical, clocks, IR drop, DRC, LVS, equivalence with the
 synthesized netlist and the RTL, and gate-level simulation. Its DRC check
 ran the deck on 203 of the die's 1,014 windows, and no other draw was run on
-P16. Its lock check had no locked limits to compare with in the release
-checkout, and was not applicable. The project's own checks ran on the same
-layout, and every one passed except the clock report, which failed on the
-five misses named under Clocks. ``make equiv`` proved the placed netlist
+P23. Its lock check found the locked file unchanged and the locked limits
+included. The project's own checks ran on the same layout, and every one
+passed, the clock report included. ``make equiv`` proved the placed netlist
 equal to the RTL, and ``make equiv-routed`` the routed netlist equal to the
 placed one, both with ``scan_en`` and ``scan_mode`` held at 0.
 
