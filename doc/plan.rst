@@ -567,7 +567,12 @@ unit test of ``es_read_engine`` asserts a two-edge ``clk_core`` reset in the
 cycle of a planned link read and wants no command from the first reset edge
 on. It fails on a copy with mutant 109's change, which the own checks run
 too. Neither test counts in the sign-off command's mutant check, which
-takes the top-level bench alone, so both mutants still survive there. For mutant 20 the equivalence checker, run on a copy of
+takes the top-level bench alone, so both mutants still survive there. A
+top-level run that watched the link macros' pins from the first edge of a
+``clk_core`` reset caught mutant 109, but the sign-off command's design
+check refuses a bench that reaches inside the design, and a pin check
+written into the macro model for the bench to read would pass that rule
+only by another route, so the bench keeps to the ports. For mutant 20 the equivalence checker, run on a copy of
 ``es_free_list`` with the clock of entry 163 inverted, reports the clock pin
 of that entry as a difference, because it compares the clock of every
 register, so the argument above stands without a proof. No proof was run
