@@ -4,7 +4,8 @@ Clock-tree closure, runs P9 to P23
 Runs P9 to P15, P17 and P18 to P22 took the frozen RTL from synthesis to the routed database,
 four threads a stage, about 8 minutes each. Each was judged by the project's
 clock report (``scripts/clock_report.tcl``) on the routed DEF, extracted
-afresh, at SS, TT and FF. The sign-off command was not run on them. P9 is
+afresh, at SS, TT and FF. The sign-off command was not run on them, but
+for its slack and electrical checks on P22. P9 is
 the flow of commit f9060ba with the working tree's scan-enable tree, port
 buffer and repair stage. The figures below are the clock report's unless a
 line says otherwise.

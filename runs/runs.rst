@@ -242,6 +242,16 @@ are given once the stage that measures them has run.
      - 0 (1)
      - 0
      - 15,707
+   * - P23
+     - 9970371
+     - routed, whole sign-off
+     - +28.7
+     - +44.7
+     - 0
+     - +4.8 (shift, FF)
+     - 0 (1)
+     - 0
+     - 15,874
 
 The records:
 
@@ -258,10 +268,13 @@ The records:
   the ``clk_core`` tree, the measurement of its nets on global and detailed
   routes, the fixes tried and their figures, the trials of an evening on the
   routed database, hold after the tree changes and the test nets.
+- ``release_1_1.rst``: run P23, one ``make signoff`` from a clean checkout
+  of 9970371 with the flow of P22 and a routed hold margin of 10 ps, its own
+  checks, the sign-off command's whole run, and the release run on the same
+  build (release 1.1). The layout pictures in ``runs/`` are P23's.
 - ``release.rst``: run P16, one ``make signoff`` from a clean checkout
   with the flow of P13, its own checks, the sign-off command's whole run,
-  and the release run on the same build. The layout picture
-  ``egress_shaper_routed.png`` is P16's.
+  and the release run on the same build (release 1.0).
 
 From P6 on, slack is the sign-off command's, on extracted parasitics in
 every mode and corner, and TNS is the setup total of the missing
