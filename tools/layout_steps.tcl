@@ -15,14 +15,30 @@ proc even_routed_clock_trees {max_skew max_slew rounds extract_args route_args} 
 }
 
 # setup, hold and limits repaired on extracted wires, with each round routed
-# and extracted again and a round that loses taken back
+# and extracted again and a round that loses taken back. Every net is
+# priced exactly (-exact), since the quick reading of the others that the
+# repair takes by default is about 2% off, and 5% on small nets, which the
+# hold margin would otherwise have to cover.
 proc repair_extracted_timing {setup_margin hold_margin extract_args repair_args hold_args route_args} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args $extract_args -repair_args $repair_args -hold_args $hold_args \
+    -extract_args [concat $extract_args -exact] -repair_args $repair_args -hold_args $hold_args \
     -route_args $route_args
 }
 
 # extraction that the timer takes at once, without a SPEF file between
-proc extract_for_timing {rules} {
-  extract_parasitics -for_timing -ext_model_file $rules
+proc extract_for_timing {rules options} {
+  extract_parasitics -for_timing -ext_model_file $rules {*}$options
+}
+
+# Extraction options that bring the layout tool's extraction to sign-off's,
+# which OpenROAD's extractor makes with the same rules. With its defaults the
+# layout tool read 7.2% more wire capacitance on run P23 (11% on clock nets,
+# 19% on nets under 2 fF); counting only the adjacent layers around a wire
+# brought the total within 2% and the hold spread at FF from 5.6 to 3.9 ps.
+# OpenROAD itself keeps its defaults.
+proc layout_extraction_options {} {
+  if {[info commands repair_routed_timing] eq ""} {
+    return {}
+  }
+  return {-context_depth 1}
 }
