@@ -28,7 +28,8 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tc
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
-.PHONY: ci-function ci-layout ci-signoff-layout views views-check branch-proofs unit-tests clock-picture routed-evening clock-levels
+.PHONY: ci-function ci-layout ci-signoff-layout views views-check branch-proofs unit-tests clock-picture routed-evening clock-levels \
+	hold-parts hold-correlation scan-hops
 .PHONY: all synth floorplan place cts route clock repair gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
 	bench model xcheck early equiv equiv-routed ci signoff clean
 
@@ -132,6 +133,54 @@ views: gds
 		$(foreach corner,$(VIEW_CORNERS),&& $(VIEWS_ENV) VIEW_CORNER=$(corner) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$(corner).log 2>&1) \
 		&& cp $(ROUTED).gds $(VIEWS_DIR)/$(TOP).gds; } \
 		|| { tail -5 $(VIEWS_DIR)/views*.log; exit 1; })
+
+# hold slack before any hold repair, taken apart by interface: the tree
+# stage's database after setup repair, on global routes, each corner and
+# mode in a session of its own
+HOLD_PARTS_DIR := $(BUILD)/hold_parts
+HOLD_CORNERS := ss tt ff
+HOLD_MODES := func shift
+hold-parts: cts
+	@mkdir -p $(HOLD_PARTS_DIR)
+	$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),\
+		HOLD_ODB=$(abspath $(LAYOUT_DIR))/3_2_setup.odb HOLD_CORNER=$(corner) HOLD_MODE=$(mode) HOLD_WIRES=global \
+		HOLD_PARTS=$(abspath $(HOLD_PARTS_DIR))/$(mode)_$(corner).tsv $(LAYOUT_ENV) $(PNR) scripts/hold_parts.tcl \
+		> $(HOLD_PARTS_DIR)/$(mode)_$(corner).log 2>&1 || { tail -5 $(HOLD_PARTS_DIR)/$(mode)_$(corner).log; exit 1; };))
+	$(PYTHON) scripts/hold_parts.py --margin 5 --json $(HOLD_PARTS_DIR)/summary.json \
+		$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(HOLD_PARTS_DIR)/$(mode)_$(corner).tsv)) \
+		| tee $(HOLD_PARTS_DIR)/summary.txt
+
+# hold slack and clock arrivals of the flow's timer against sign-off's on the
+# routed layout, endpoint by endpoint, on the flow's extraction and on
+# sign-off's own; sign-off must have run into its default folder
+HOLD_CORRELATION_DIR := $(BUILD)/hold_correlation
+SIGNOFF_TIMING := $(BUILD)/signoff/$(TOP)/timing
+hold-correlation: repair
+	@mkdir -p $(HOLD_CORRELATION_DIR)
+	@test -d $(SIGNOFF_TIMING) || { echo "hold correlation: no sign-off timing in $(SIGNOFF_TIMING)"; exit 2; }
+	$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),\
+		HOLD_ODB=$(abspath $(LAYOUT_DIR))/5_final.odb HOLD_CORNER=$(corner) HOLD_MODE=$(mode) HOLD_WIRES=extract \
+		HOLD_SLACK_MAX=100000 HOLD_PARTS=$(abspath $(HOLD_CORRELATION_DIR))/flow_$(mode)_$(corner).tsv \
+		HOLD_SINKS=$(abspath $(HOLD_CORRELATION_DIR))/flow_sinks_$(mode)_$(corner).tsv $(LAYOUT_ENV) $(PNR) scripts/hold_parts.tcl \
+		> $(HOLD_CORRELATION_DIR)/flow_$(mode)_$(corner).log 2>&1 || { tail -5 $(HOLD_CORRELATION_DIR)/flow_$(mode)_$(corner).log; exit 1; };\
+		HOLD_ODB=$(abspath $(LAYOUT_DIR))/5_final.odb HOLD_CORNER=$(corner) HOLD_MODE=$(mode) \
+		HOLD_WIRES=$(abspath $(BUILD))/signoff/$(TOP)/parasitics/$(shell echo $(corner) | tr a-z A-Z).spef \
+		HOLD_SLACK_MAX=100000 HOLD_PARTS=$(abspath $(HOLD_CORRELATION_DIR))/signoff_wires_$(mode)_$(corner).tsv \
+		$(LAYOUT_ENV) $(PNR) scripts/hold_parts.tcl \
+		> $(HOLD_CORRELATION_DIR)/signoff_wires_$(mode)_$(corner).log 2>&1 || { tail -5 $(HOLD_CORRELATION_DIR)/signoff_wires_$(mode)_$(corner).log; exit 1; };))
+	$(PYTHON) scripts/hold_correlation.py --signoff $(SIGNOFF_TIMING) --json $(HOLD_CORRELATION_DIR)/summary.json \
+		$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),\
+			flow:$(mode):$(corner):$(HOLD_CORRELATION_DIR)/flow_$(mode)_$(corner).tsv:$(HOLD_CORRELATION_DIR)/flow_sinks_$(mode)_$(corner).tsv \
+			signoff-wires:$(mode):$(corner):$(HOLD_CORRELATION_DIR)/signoff_wires_$(mode)_$(corner).tsv)) \
+		| tee $(HOLD_CORRELATION_DIR)/summary.txt
+
+# scan hops of the routed layout by the level of the clock net that their
+# two flops share
+scan-hops: repair
+	SCAN_DB=$(abspath $(LAYOUT_DIR))/5_final.odb SCAN_CHAINS=$(abspath $(LAYOUT_DIR))/chains.txt \
+		SCAN_HOPS=$(abspath $(LAYOUT_DIR))/reports/scan_hops.txt $(LAYOUT_ENV) $(PNR) scripts/scan_hops.tcl \
+		> $(LAYOUT_DIR)/scan_hops.log 2>&1 || { tail -5 $(LAYOUT_DIR)/scan_hops.log; exit 1; }
+	cat $(LAYOUT_DIR)/reports/scan_hops.txt
 
 # own checks of the targets that sign-off does not measure
 CHECK_DIR := $(BUILD)/checks
