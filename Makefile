@@ -122,16 +122,16 @@ gds: repair
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
 VIEWS_ENV := $(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR))
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v .spef) \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v .spef _chains.txt) \
 	$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_shift_$(corner).lib)
 
 views: gds
 	@mkdir -p $(VIEWS_DIR)
-	$(call stage,views,$(LAYOUT_DIR)/5_final.odb $(ROUTED).gds $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl,$(VIEW_FILES),\
+	$(call stage,views,$(LAYOUT_DIR)/5_final.odb $(ROUTED).gds $(LAYOUT_DIR)/chains.txt $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl $(LAYOUT_STEPS) flow/views.tcl,$(VIEW_FILES),\
 		{ $(VIEWS_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
 		$(foreach corner,$(VIEW_CORNERS),&& $(VIEWS_ENV) VIEW_CORNER=$(corner) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$(corner).log 2>&1) \
-		&& cp $(ROUTED).gds $(VIEWS_DIR)/$(TOP).gds; } \
+		&& cp $(ROUTED).gds $(VIEWS_DIR)/$(TOP).gds && cp $(LAYOUT_DIR)/chains.txt $(VIEWS_DIR)/$(TOP)_chains.txt; } \
 		|| { tail -5 $(VIEWS_DIR)/views*.log; exit 1; })
 
 # hold slack before any hold repair, taken apart by interface: the tree

@@ -18,11 +18,18 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   error "no net on port $clock_port"
 }
 set port_net [$port getNet]
-set loads [lsort -unique [lmap iterm [$port_net getITerms] {$iterm getInst}]]
-if {[llength $loads] != 1} {
-  error "$clock_port drives [llength $loads] cells, not one clock mux"
+# through the port buffer, if any, to the clock mux
+while {1} {
+  set loads [lsort -unique [lmap iterm [$port_net getITerms] {$iterm getInst}]]
+  if {[llength $loads] != 1} {
+    error "$clock_port drives [llength $loads] cells, not one clock mux"
+  }
+  set mux [lindex $loads 0]
+  if {![string match BUF* [[$mux getMaster] getName]]} {
+    break
+  }
+  set port_net [[$mux findITerm Y] getNet]
 }
-set mux [lindex $loads 0]
 set root_net NULL
 foreach iterm [$mux getITerms] {
   if {[$iterm isOutputSignal]} {

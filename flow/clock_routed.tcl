@@ -5,7 +5,6 @@ open_routed_stage 4_3_detail
 set block [ord::get_db_block]
 file mkdir $out_dir/reports
 define_process_corner -ext_model_index 0 X
-set extraction_rules $platform_dir/rcx_patterns.rules
 set drc_report $out_dir/reports/4_3_clock_drc.rpt
 file copy -force $out_dir/reports/4_3_route_drc.rpt $drc_report
 
@@ -19,7 +18,7 @@ file copy -force $out_dir/reports/4_3_route_drc.rpt $drc_report
 # needs no new wires.
 set lead_low_ff 12.0
 set lead_high_ss 34.0
-extract_for_timing $extraction_rules
+extract_for_timing $extraction_rules $extraction_options
 set core_mean [dict create]
 foreach scene {ss ff} {
   dict set core_mean $scene [register_mean clk_core $scene]
@@ -61,7 +60,7 @@ proc reconnect_routed {iterm net} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::drc_report -verbose 0
-  extract_for_timing $::extraction_rules
+  extract_for_timing $::extraction_rules $::extraction_options
 }
 
 proc slower_flavour {inst} {

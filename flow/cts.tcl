@@ -50,6 +50,35 @@ foreach port $clock_ports {
   puts "clock root of $port: [$mux getName] ([[$mux getMaster] getName]), net [[dict get $root_nets $port] getName]"
 }
 
+# clock port buffers
+# Sign-off drives every input, the clock pins too, from a BUFx2. The tree
+# builder takes each clock mux to the middle of its tree, 100 to 190 um from
+# its pin on run P24, so that BUFx2 drove a 20 to 24 fF wire, 59 to 85 ps at
+# SS, whose capacitance the layout tool's extraction read 6 to 8% under
+# sign-off's: clk_mac came out up to 6 ps earlier against clk_core in the
+# flow than in sign-off, and 51 transfers into clk_mac missed hold there by
+# up to 3 ps at SS. A strong buffer at each pin takes the wire, so that the
+# port's driver sees one input pin, and the slow port stage leaves the
+# part of each tree that the other tree does not share.
+set clock_port_buffer_master BUFx12f_ASAP7_75t_SL
+set core_box [$block getCoreArea]
+set port_nets {}
+foreach port $clock_ports {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2.0, [$core_box yMin]), [$core_box yMax]) / $dbu}]
+  insert_buffer -net $port -buffer_cell $clock_port_buffer_master -location [list $x $y] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "$port drives [llength $loads] pins after its port buffer, not one"
+  }
+  set port_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  $port_net setSigType CLOCK
+  lappend port_nets [$port_net getName]
+  puts "clock port buffer of $port: [[[lindex $loads 0] getInst] getName], driving [$port_net getName]"
+}
+
 # sram clock pins
 # The tree builder puts macros on a tree of their own, far ahead of the
 # registers. Their clock pins are taken off the root here and hung on the
@@ -130,14 +159,14 @@ repair_design
 # clock tree
 # A tighter skew bound only pads the early branches, which put the insertion
 # delay 15 to 20 ps higher with no fewer hold cells. The wire from each
-# clock pin to its mux is left to the pin's driver, since the builder would
+# clock pin to its mux is left to the port buffer, since the builder would
 # buffer it at the mux end and add two stages to every register's insertion
 # delay and to the spread between early and late. The builder copies no
 # gates, since copies of a clock mux all load the clock port. The tree is
 # built from SLVT buffers: against the default list they cut the insertion
 # delay by about 70 ps and, with it, the spread that hold fixing pads.
 set clock_max_skew 60
-set_cts_config -skip_nets $clock_ports
+set_cts_config -skip_nets [concat $clock_ports $port_nets]
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
@@ -534,16 +563,24 @@ foreach clock {clk_mac pclk} {
 estimate_parasitics -placement
 global_connect
 
-# scan order by clock arrival
+# scan order by shared clock
 # A scan hop into a flop that is clocked later than its source needs hold
-# cells in shift, and the hops between branches of different clock gates
-# took a third of all hold cells. Each chain keeps its flops, its first and
-# its last, and the rest are taken again in an order that steps to a flop of
-# the same or an earlier clock among the next ones along the placed order.
+# cells in shift and in functional mode alike, since the SI pin is checked in
+# both. On run P23, before any hold repair, the clock skew of the hop alone
+# put 2,426 of the 2,485 SI pins under the hold margin at FF, and the derates
+# on the part of the tree that the two flops don't share another 1,259. A
+# hop between flops on the same clock net has neither. Each chain keeps its
+# flops, its first and its last; the rest are taken again by the clock net
+# at their pin, each net's flops in a walk by location, and the walk goes on
+# to the net that costs least in wire and in the skew and derates of the hop.
+# The arrivals come from the global routes at the fast corner, where hold
+# binds.
+estimate_parasitics -global_routing
 set arrival_file $out_dir/3_scan_arrivals.tsv
 set order_file $out_dir/3_scan_order.txt
 set input [open $placed_chain_file]
 set output [open $arrival_file w]
+array unset ::scan_net_arrivals
 foreach line [split [read $input] "\n"] {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
     continue
@@ -558,8 +595,12 @@ foreach line [split [read $input] "\n"] {
   if {$arrival eq ""} {
     error "no $domain arrival at $name"
   }
+  set path [clock_net_path [$inst findITerm CLK] $domain ff ::scan_net_arrivals]
+  if {[llength $path] == 0} {
+    error "no clock net above $name"
+  }
   puts $output [join [list $chain $position $domain $name [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}] $arrival] "\t"]
+    [expr {$y / double($dbu)}] $arrival [join [lmap step $path {join $step =}] ,]] "\t"]
 }
 close $input
 close $output
@@ -655,23 +696,12 @@ estimate_parasitics -placement
 repair_timing -setup -skip_remap
 write_db $out_dir/3_2_setup.odb
 
-# hold repair
-# The HB delay cells that the platform bars are freed, since a buffer chain
-# costs several times their area for the same delay. HB4xp67 stays barred,
-# because its output slew passes the library limit at the slow corner. Ends
-# that meet the margin get no padding of their own, and the repair on global
-# routes takes up what routing changes.
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
-set hold_margin 5
-unset_dont_use $hold_cells
-set before_hold [dict create]
-foreach inst [$block getInsts] {
-  dict set before_hold [$inst getName] 1
-}
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-set_dont_use $hold_cells
-write_db $out_dir/3_3_hold.odb
+# hold
+# Hold is repaired first on global routes. On run P23 the repair here, on
+# placement estimates, padded 4,770 ends with 6,923 cells. Before it, 948
+# transfers between clk_core and clk_mac lay under its margin at FF on
+# placement estimates, and 84 on global routes; all ends under the margin at
+# FF numbered 3,671 on global routes.
 
 # legal placement
 detailed_placement
@@ -681,23 +711,15 @@ global_connect
 # reports
 estimate_parasitics -placement
 file mkdir $out_dir/reports
-set hold_area 0.0
-set hold_count 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getName] eq $tap_master} {
     continue
   }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  if {![dict exists $before_hold [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-puts [format "hold repair added %d cells, %.1f um2, %.2f%% of the standard cell area (%.1f um2)" \
-  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+puts [format "standard cell area after the tree: %.1f um2" $cell_area]
 
 foreach scene {ss ff shift_ss shift_ff} {
   puts "scene $scene"

@@ -3,27 +3,20 @@ source [file join [file dirname [info script]] settings.tcl]
 open_routed_stage 4_3_clock
 
 set block [ord::get_db_block]
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 file mkdir $out_dir/reports
 
 # repair on extracted wires
 # Estimates on global routes leave a few picoseconds of setup and hold that
 # only extraction shows, so the routed design is repaired, routed again
 # where it changed, and extracted again, round by round. Only ends that miss
-# the hold margin are padded. The sign-off timer, one corner a session on its
-# own extraction, read fast-corner hold up to 4 ps below this stage on run
-# P10 and up to 9.5 ps on the ingress inputs of run P9, where the port budgets
-# took another reference register, and 8.6 ps on a scan input of run P22,
-# so hold gets 10 ps.
+# the hold margin, which settings.tcl derives, are padded.
 set routed_setup_margin 5
-set routed_hold_margin 10
-define_process_corner -ext_model_index 0 X
 # Port budgets are taken against the register nearest the mean clock
 # arrival, which the constraints pick when they are read. On the first
 # routed layout they had picked it on estimated wires, 14 ps off the one
 # that sign-off picks, and a scan input missed hold by 3 ps. They are read
 # again on extracted wires, so that the repair works to the same reference.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires
 read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc_file
 set_mode func
@@ -32,11 +25,11 @@ foreach inst [$block getInsts] {
   dict set before_eco [$inst getName] 1
 }
 file copy -force $out_dir/reports/4_3_clock_drc.rpt $out_dir/reports/4_4_eco_drc.rpt
-unset_dont_use $hold_cells
+hold_cells_only
 repair_extracted_timing $routed_setup_margin $routed_hold_margin \
-  [list -ext_model_file $platform_dir/rcx_patterns.rules] [list -skip_remap] [list -hold_missed_only] \
+  [list -ext_model_file $extraction_rules {*}$extraction_options] [list -skip_remap] [list -hold_missed_only] \
   [list -output_drc $out_dir/reports/4_4_eco_drc.rpt]
-set_dont_use $hold_cells
+hold_cells_back
 set eco_count 0
 foreach inst [$block getInsts] {
   if {![dict exists $before_eco [$inst getName]]} {
@@ -73,7 +66,7 @@ write_def $out_dir/$design_name.def
 write_verilog -remove_cells [list $tap_master {*}$fill_cells] $out_dir/$design_name.v
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires
 write_spef $out_dir/$design_name.spef
 read_spef $out_dir/$design_name.spef
 foreach scene {ss ff shift_ss shift_ff} {

@@ -15,8 +15,8 @@ global_route -congestion_report_file $out_dir/reports/4_1_congestion.rpt -verbos
 write_db $out_dir/4_1_global.odb
 
 # repair on global routes
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
-set hold_margin 5
+# The first hold repair. Its margin is set by settings.tcl from the spread
+# between global-route estimates and sign-off.
 set before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
@@ -25,9 +25,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_remap
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-set_dont_use $hold_cells
+hold_cells_only
+repair_timing -hold -hold_margin $global_hold_margin -hold_missed_only
+hold_cells_back
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/reports/4_2_congestion.rpt

@@ -31,7 +31,7 @@ set_disable_timing -from A -to Y $sram_buffers
 set routed_even_skew 30
 set routed_even_slew 30
 even_routed_clock_trees $routed_even_skew $routed_even_slew 4 \
-  [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  [list -ext_model_file $extraction_rules {*}$extraction_options] \
   [list -output_drc $out_dir/reports/4_3_even_drc.rpt]
 unset_disable_timing -from A -to Y $sram_buffers
 

@@ -35,9 +35,10 @@ set link_macro fakeram7_256x34
 set desc_macro fakeram_256x64
 set macro_masters [list $data_macro $link_macro $desc_macro]
 
-# slow corner libraries, the flavours that synthesis maps to
+# slow corner libraries: the flavours that synthesis maps to, and RVT for
+# hold cells alone
 set lib_files {}
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO_VT_SS_nldm_211120.lib.gz INVBUF_VT_SS_nldm_220122.lib.gz
                  OA_VT_SS_nldm_211120.lib.gz SIMPLE_VT_SS_nldm_211120.lib.gz
                  SEQ_VT_SS_nldm_220123.lib} {
@@ -48,8 +49,32 @@ foreach macro $macro_masters {
   lappend lib_files $platform_dir/lib/NLDM/$macro.lib
 }
 
-# cells kept out of placement repairs, as in synthesis
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# cells kept out of placement repairs, as in synthesis, and every RVT cell
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R}
+
+# hold cells
+# Hold repair takes the HB delay cells alone, which the platform bars. In
+# RVT they give 15 to 32 ps at FF for 0.058 to 0.087 um2, a fifth more delay
+# for the area than in LVT, and two to three times what a BUFx2 or BUFx4
+# gives for its area. On run P23 the repair had the LVT delay cells and the
+# buffers, and took buffers for 3,043 of its 15,087 cells. The LVT cells stay
+# for the shorter delays. HB4xp67 stays barred, because its output slew
+# passes the library limit at the slow corner.
+set hold_cells {}
+foreach flavour {R L} {
+  foreach size {1 2 3} {
+    lappend hold_cells HB${size}xp67_ASAP7_75t_$flavour
+  }
+}
+# Patterns, not lib cell objects, so that every corner's library is barred.
+proc hold_cells_only {} {
+  set_dont_use {BUF*_ASAP7* *_ASAP7_75t_R}
+  unset_dont_use $::hold_cells
+}
+proc hold_cells_back {} {
+  unset_dont_use {BUF*_ASAP7*}
+  set_dont_use $::dont_use_cells
+}
 
 # floorplan
 set target_utilization 0.66
@@ -148,6 +173,34 @@ proc set_layer_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
 }
 
+# extraction
+# The platform's rules, with the options that bring each tool's extraction to
+# sign-off's (runs record, hold correlation)
+set extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_options [layout_extraction_options]
+proc extract_wires {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules {*}$::extraction_options
+}
+
+# hold margins
+# Derived from the spread between the flow's timer and sign-off's, endpoint
+# by endpoint on one routed layout, over the ends within 30 ps of failing
+# (runs record, hold correlation). On run P23 the flow read FF hold up to
+# 5.6 ps above sign-off. Two causes were measured and taken out: the
+# extraction's capacitance (the layout tool's options) and the clock pins'
+# long wires (port buffers in the tree stage). The repair also prices every
+# net exactly now, where it read most of them quickly before, about 2% off
+# by its own count. On run P25 the flow then read hold at
+# most 4.0 ps above sign-off at FF, 3.5 ps at SS and 4.0 ps at TT, so the
+# repair on extracted wires keeps 4 ps. On global routes the flow read those
+# ends of P23 0.3 to 0.9 ps above sign-off on the mean, with a spread of 1.8
+# to 2.9 ps, so the repair there keeps 1 ps: what it pads, extraction would
+# still find short, and it leaves the nearer ends to the repair on extracted
+# wires.
+set global_hold_margin 1
+set routed_hold_margin 4
+
 proc open_stage {name} {
   set_thread_count $::thread_count
   read_libraries
@@ -214,6 +267,45 @@ proc register_mean {clock scene} {
     }
   }
   return [expr {$total / $count}]
+}
+
+# The clock nets above a clock pin, from the net at the pin up to the
+# root: each net with the arrival of the rising edge at its driver's output
+# in the scene, through buffers, inverters and clock gates. Arrivals are
+# cached by net name in the array named by cache; with no scene they are 0.
+proc clock_net_path {iterm clock scene cache_name} {
+  upvar #0 $cache_name cache
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {$scene eq ""} {
+      set cache($name) 0.0
+    } elseif {![info exists cache($name)]} {
+      set arrival [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $clock $scene]
+      set cache($name) [expr {$arrival eq "" ? "nan" : $arrival}]
+    }
+    lappend path [list $name $cache($name)]
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [[$driver getInst] findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set input [[$driver getInst] findITerm A]
+    } else {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
 }
 
 # groups of at most limit pins, split in halves across the longer side;

@@ -16,15 +16,14 @@ if {$view_corner eq ""} {
   # parasitics
   # The platform's extraction rules hold a single model, so one SPEF serves
   # every timing corner. A second model would need a SPEF of its own.
-  set rules_file $platform_dir/rcx_patterns.rules
+  set rules_file $extraction_rules
   set rules [open $rules_file]
   set model_count [regexp -all -line {^DensityModel\s+\d+} [read $rules]]
   close $rules
   if {$model_count != 1} {
     error "$rules_file holds $model_count extraction models, and the views are written for one"
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules_file
+  extract_wires
   write_spef $spef_file
   read_spef $spef_file
 

@@ -45,15 +45,23 @@ try {
   source $platform_dir/setRC.tcl
   if {$spef_file eq ""} {
     set spef_file [file rootname $table_file].spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_wires
     write_spef $spef_file
   }
   read_spef $spef_file
 
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  # the clock mux's output, past the port buffer if there is one
   set root [lindex [[[$block findBTerm clk_core] getNet] getITerms] 0]
+  if {[string match BUF* [[[$root getInst] getMaster] getName]]} {
+    set root [lindex [[[[$root getInst] findITerm Y] getNet] getITerms] 0]
+    foreach iterm [[[[$root getInst] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set root $iterm
+      }
+    }
+  }
   foreach iterm [[$root getInst] getITerms] {
     if {[$iterm isOutputSignal]} {
       set root_net [$iterm getNet]

@@ -176,8 +176,7 @@ dict for {name entry} $tree {
 }
 if {$routed > 0} {
   set route_kind detailed
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_wires
   write_spef $spef_file
   read_spef $spef_file
 } elseif {$guided > 0} {

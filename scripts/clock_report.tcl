@@ -86,8 +86,7 @@ try {
   }
   if {$routed} {
     set spef_file [file rootname $def_file]_clock_report.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_wires
     write_spef $spef_file
     read_spef $spef_file
   } else {

@@ -13,6 +13,8 @@ from check_floorplan import read_lefs, read_settings
 
 # limit of the specification, section Sizing
 HOLD_AREA_LIMIT_PCT = 7.0
+# the aim of release 1.2, printed beside the limit; the check's bar stays the limit
+HOLD_AREA_TARGET_PCT = 5.0
 
 HOLD_MASTER = re.compile(r"^HB[0-9]+xp67_ASAP7_75t_(L|R|SL)$")
 HOLD_NAME = r"hold[0-9]+"
@@ -603,6 +605,7 @@ def main():
     percent = 100.0 * hold_area / cell_area
     limit_area = HOLD_AREA_LIMIT_PCT / 100.0 * cell_area
     passed = percent < HOLD_AREA_LIMIT_PCT
+    target_area = HOLD_AREA_TARGET_PCT / 100.0 * cell_area
 
     print(f"routed DEF {def_file}, netlist {netlist_file}")
     print(f"standard cells {cell_count}, {cell_area:.1f} um2; macros and "
@@ -638,6 +641,9 @@ def main():
                 "hold_area_pct": round(percent, 4),
                 "limit_pct": HOLD_AREA_LIMIT_PCT,
                 "limit_area_um2": round(limit_area, 4),
+                "target_pct": HOLD_AREA_TARGET_PCT,
+                "target_area_um2": round(target_area, 4),
+                "target_met": percent <= HOLD_AREA_TARGET_PCT,
                 "chains": len(chains),
                 "mixed_chains": mixed,
                 "interfaces": [dict(rows[key], key=key) for key, _ in INTERFACES],
@@ -645,6 +651,12 @@ def main():
             }, handle, indent=1)
             handle.write("\n")
 
+    if percent <= HOLD_AREA_TARGET_PCT:
+        print(f"aim of release 1.2: at most {HOLD_AREA_TARGET_PCT:g}% ({target_area:.1f} um2), met by "
+              f"{target_area - hold_area:.1f} um2")
+    else:
+        print(f"aim of release 1.2: at most {HOLD_AREA_TARGET_PCT:g}% ({target_area:.1f} um2), missed by "
+              f"{hold_area - target_area:.1f} um2")
     if not passed:
         print(f"hold buffers: FAIL, {hold_area:.1f} um2 is {percent:.2f}% of the standard-cell area, "
               f"not under {HOLD_AREA_LIMIT_PCT:g}% ({limit_area:.1f} um2)")

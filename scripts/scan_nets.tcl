@@ -60,8 +60,7 @@ try {
   # the timer takes the extraction from a SPEF file
   if {$spef_file eq ""} {
     set spef_file [file rootname $def_file]_scan_nets.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_wires
     write_spef $spef_file
   }
   read_spef $spef_file

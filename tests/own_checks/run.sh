@@ -30,12 +30,13 @@ awk 'BEGIN { done = 0 }
 expect_fail floorplan "wanted FN" \
   "$python" "$root/scripts/check_floorplan.py" --layout-dir "$layout" --placed "$placed"
 
-# hold-fix area: every buffer drawn as the smallest hold-fix delay cell
+# hold-fix area: every buffer drawn as the largest hold-fix delay cell. With
+# the smallest one, the layout of run P25 came to 5.66%, under the limit.
 held_def="$work/egress_shaper_buffers_held.def"
 held_netlist="$work/egress_shaper_buffers_held.v"
-sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/ BUFx[0-9a-z]+_ASAP7_75t_(L|R|SL) / HB1xp67_ASAP7_75t_\1 /' \
+sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/ BUFx[0-9a-z]+_ASAP7_75t_(L|R|SL) / HB4xp67_ASAP7_75t_\1 /' \
   "$layout/egress_shaper.def" > "$held_def"
-sed -E 's/\bBUFx[0-9a-z]+_ASAP7_75t_(L|R|SL)\b/HB1xp67_ASAP7_75t_\1/g' "$layout/egress_shaper.v" > "$held_netlist"
+sed -E 's/\bBUFx[0-9a-z]+_ASAP7_75t_(L|R|SL)\b/HB4xp67_ASAP7_75t_\1/g' "$layout/egress_shaper.v" > "$held_netlist"
 expect_fail hold_buffers "hold buffers: FAIL" \
   "$python" "$root/scripts/hold_buffers.py" --layout-dir "$layout" --def "$held_def" --netlist "$held_netlist"
 
