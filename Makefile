@@ -29,7 +29,7 @@ PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
 .PHONY: ci-function ci-layout ci-signoff-layout views views-check branch-proofs unit-tests clock-picture routed-evening clock-levels \
-	hold-parts hold-correlation scan-hops
+	hold-parts hold-correlation scan-hops clock-trade
 .PHONY: all synth floorplan place cts route clock repair gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
 	bench model xcheck early equiv equiv-routed ci signoff clean
 
@@ -181,6 +181,14 @@ scan-hops: repair
 		SCAN_HOPS=$(abspath $(LAYOUT_DIR))/reports/scan_hops.txt $(LAYOUT_ENV) $(PNR) scripts/scan_hops.tcl \
 		> $(LAYOUT_DIR)/scan_hops.log 2>&1 || { tail -5 $(LAYOUT_DIR)/scan_hops.log; exit 1; }
 	cat $(LAYOUT_DIR)/reports/scan_hops.txt
+
+# what useful skew at the register leaves could still take off the hold-fix
+# chains of the routed layout, without changing it
+clock-trade: repair
+	TRADE_ODB=$(abspath $(LAYOUT_DIR))/5_final.odb TRADE_OUT=$(abspath $(LAYOUT_DIR))/reports/clock_trade.txt \
+		$(LAYOUT_ENV) $(PNR) scripts/clock_trade.tcl > $(LAYOUT_DIR)/clock_trade.log 2>&1 \
+		|| { tail -5 $(LAYOUT_DIR)/clock_trade.log; exit 1; }
+	cat $(LAYOUT_DIR)/reports/clock_trade.txt
 
 # own checks of the targets that sign-off does not measure
 CHECK_DIR := $(BUILD)/checks
