@@ -14,6 +14,7 @@
 # moves that don't meet each other.
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] extracted_session.tcl]
 
 set db_file [env_or TRADE_ODB ""]
 set out_file [env_or TRADE_OUT ""]
@@ -69,15 +70,7 @@ proc pin_slack {pin side scenes} {
 }
 
 try {
-  set out_dir [file dirname $db_file]
-  open_routed_stage [file rootname [file tail $db_file]]
-  extract_wires
-  set spef [file rootname $out_file].spef
-  write_spef $spef
-  read_spef $spef
-  read_sdc -mode func $sdc_file
-  read_sdc -mode shift $::shift_sdc_file
-  set_mode func
+  open_extracted_session $db_file [file rootname $out_file].spef
   set block [ord::get_db_block]
 
   # ends: D pins fed by a chain of hold-fix cells, with the chain's delay

@@ -19,6 +19,7 @@
 # register clock pin, midway between early and late.
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] extracted_session.tcl]
 
 set db_file [env_or HOLD_ODB ""]
 set corner [env_or HOLD_CORNER ff]
@@ -51,15 +52,8 @@ try {
     if {$corner eq "tt"} {
       fail "the flow's session holds no typical corner"
     }
-    set out_dir [file dirname $db_file]
-    open_routed_stage [file rootname [file tail $db_file]]
-    extract_wires
-    set spef_out [file rootname $table_file].spef
-    write_spef $spef_out
-    read_spef $spef_out
-    read_sdc -mode func $sdc_file
+    open_extracted_session $db_file [file rootname $table_file].spef
     set func_references [list clk_core $::core_outside clk_mac $::mac_outside pclk $::apb_outside]
-    read_sdc -mode shift $::shift_sdc_file
     set shift_references [list scan_clk $::test_outside]
     if {$mode eq "func"} {
       set scene $corner
