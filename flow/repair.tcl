@@ -16,11 +16,42 @@ set routed_setup_margin 5
 # routed layout they had picked it on estimated wires, 14 ps off the one
 # that sign-off picks, and a scan input missed hold by 3 ps. They are read
 # again on extracted wires, so that the repair works to the same reference.
+# test pin limits
+# scan_en and scan_mode are held by case analysis in both modes, so the
+# repair sees no slew on their nets, and with buffers barred from the repair
+# below nothing else mends them: sign-off found 149 clock-gate SE pins of
+# run P27 over the 320 ps slew limit at SS, on nets of up to 48 pins, and
+# once those were mended one reset-synchronizer select inverter on
+# scan_mode (322 ps). The case analysis is lifted while the limits are
+# repaired on global-route estimates, and the changed nets are routed
+# again; the constraints then bring it back.
+set before_eco [dict create]
+foreach inst [$block getInsts] {
+  dict set before_eco [$inst getName] 1
+}
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+set_mode func
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out_dir/reports/4_3_clock_drc.rpt -verbose 0
+set limit_count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_eco [$inst getName]]} {
+    incr limit_count
+  }
+}
+puts "test pin limits: $limit_count cells added"
+
 extract_wires
 read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc_file
 set_mode func
-set before_eco [dict create]
 foreach inst [$block getInsts] {
   dict set before_eco [$inst getName] 1
 }
@@ -36,7 +67,7 @@ foreach inst [$block getInsts] {
     incr eco_count
   }
 }
-puts "repair on extracted wires added $eco_count cells"
+puts "repairs on the routed database added $eco_count cells"
 for {set round 1} {$round <= 3 && [route_violations $out_dir/reports/4_4_eco_drc.rpt] > 0} {incr round} {
   puts "detailed route after repair, round $round"
   detailed_route -output_drc $out_dir/reports/4_4_eco_drc.rpt -verbose 1
