@@ -141,20 +141,21 @@ crossing to or from ``pclk`` passes a synchronizer or a held handshake, so
 Each tree starts at a clock multiplexer behind its clock pin, which selects
 ``scan_clk`` when ``scan_mode`` is 1. The place stage puts each multiplexer
 at the spine straight above its pin. The clock-tree stage does not hold
-them in place, and in P23 it moved the ``clk_mac`` and ``pclk`` multiplexers
-about 83 um and 96 um from there and the ``clk_core`` multiplexer about
-15 um, so those clocks reach their multiplexers on longer port wires than
-planned. Holding them in place gave more misses in the clock report (run
-P17), so the flow leaves them free.
+them in place: it moves each multiplexer 100 to 190 um from its pin
+(run P24). Holding them in place gave more misses in the clock report (run
+P17), so the flow leaves them free, and from release 1.2 a BUFx12f stands
+at each functional clock pin and drives the wire to the multiplexer, so
+that the pin's own driver sees one input pin.
 The port budgets count from the mean arrival of the clock at the block's
 registers (see Port budgets), so the chip's tree should treat each clock pin
 as one sink whose insertion is the block's mean arrival in the table
 below. The chip register on the far side
 of an interface is then clocked at the same instant as the block's mean. The
 insertion changes with the corner, so this balance holds at every corner
-only if the chip's own tree scales in the same way. The two fast means lie
-at most 1.0 ps apart at every corner, so one balance target serves both
-pins.
+only if the chip's own tree scales in the same way. The ``clk_mac`` mean
+lies 17.4 ps after the ``clk_core`` mean at SS, 12.3 ps at TT and 10.6 ps at
+FF (run P27; 1.0 ps at most in release 1.1), so the chip should balance each
+pin to its own mean.
 
 The figures are those of the project's clock report on the extracted layout,
 with every clock pin driven by ``BUFx2_ASAP7_75t_L`` as the constraints
@@ -162,7 +163,7 @@ assume, so they include that driver's delay, which the chip's own driver
 replaces. The mean is taken over the domain's registers, and the earliest
 and latest arrival and the skew over its registers and SRAM clock pins.
 
-.. list-table:: Clock insertion in ps, run P23 (commit 9970371), project's clock report
+.. list-table:: Clock insertion in ps, run P27 (commit 22026ad), project's clock report
    :header-rows: 1
 
    * - Clock
@@ -173,58 +174,58 @@ and latest arrival and the skew over its registers and SRAM clock pins.
      - Skew
    * - ``clk_core``
      - SS
-     - 311.4
-     - 278.7
-     - 333.5
-     - 54.8
+     - 334.4
+     - 300.6
+     - 357.6
+     - 57.0
    * - ``clk_core``
      - TT
-     - 232.2
-     - 206.2
-     - 250.8
-     - 44.6
+     - 250.7
+     - 224.0
+     - 270.1
+     - 46.1
    * - ``clk_core``
      - FF
+     - 203.9
+     - 181.9
+     - 224.2
+     - 42.3
+   * - ``clk_mac``
+     - SS
+     - 351.8
+     - 342.2
+     - 377.7
+     - 35.5
+   * - ``clk_mac``
+     - TT
+     - 263.0
+     - 253.5
+     - 285.6
+     - 32.1
+   * - ``clk_mac``
+     - FF
+     - 214.5
+     - 205.0
+     - 236.1
+     - 31.0
+   * - ``pclk``
+     - SS
+     - 317.9
+     - 310.5
+     - 321.8
+     - 11.3
+   * - ``pclk``
+     - TT
+     - 236.8
+     - 231.3
+     - 241.2
+     - 9.8
+   * - ``pclk``
+     - FF
+     - 192.2
      - 188.2
-     - 166.4
-     - 206.4
-     - 40.1
-   * - ``clk_mac``
-     - SS
-     - 312.4
-     - 304.4
-     - 334.0
-     - 29.5
-   * - ``clk_mac``
-     - TT
-     - 232.1
-     - 225.7
-     - 251.9
-     - 26.2
-   * - ``clk_mac``
-     - FF
-     - 188.8
-     - 183.3
-     - 207.7
-     - 24.4
-   * - ``pclk``
-     - SS
-     - 304.9
-     - 301.0
-     - 310.1
-     - 9.1
-   * - ``pclk``
-     - TT
-     - 223.6
-     - 220.5
-     - 227.8
-     - 7.3
-   * - ``pclk``
-     - FF
-     - 179.5
-     - 176.9
-     - 183.6
-     - 6.7
+     - 196.8
+     - 8.6
 
 The latest arrival stays under the specification's 380 ps at every corner,
 and every domain meets the 60 ps skew target at every corner, ``clk_core``
@@ -544,10 +545,13 @@ synchronizer's first stage. Chain k runs from ``scan_in[k]`` to
 Every stage shifts through the scan flop's inverting output, so a chain of
 odd length inverts from ``scan_in`` to ``scan_out``. Chains are given out to
 the domains in proportion to their flops, so the lengths below follow from
-the flop count of each domain. The chain order of a build is written to
-``build/layout/chains.txt``.
+the flop count of each domain. After the clock tree each chain is ordered
+again by the clock net at each flop's pin, keeping its flops and its ends,
+so that 87.1% of the hops join two flops of one clock net (42.1% in release
+1.1). The chain order of a build is written to ``build/layout/chains.txt``
+and given with the views.
 
-.. list-table:: Scan chains of run P23 (commit 9970371), from ``build/layout/chains.txt``
+.. list-table:: Scan chains of run P27 (commit 22026ad), from ``build/layout/chains.txt``
    :header-rows: 1
 
    * - Chains
@@ -697,10 +701,16 @@ views`` and ``make views-check`` on its own database.
    * - SPEF
      - The layout tool's own extraction of the routed layout, the same that
        the repair stage writes. ASAP7's extraction rules hold one model, so
-       the same parasitics serve SS, TT and FF. This extraction reads more
-       wire capacitance than the sign-off command's own, about 7.6% more on
-       run P9 and 7.2% on P23 (314.2 against 293.2 pF in all), so timing on
-       it differs slightly from sign-off's.
+       the same parasitics serve SS, TT and FF. With its default options
+       this extraction read 7.2% more wire capacitance than the sign-off
+       command's own on run P23 (314.2 against 293.2 pF); from release 1.2
+       it counts only the adjacent layers around a wire, which read 1.7%
+       more on the same layout, so timing on it still differs slightly from
+       sign-off's.
+   * - Scan chain list (``egress_shaper_chains.txt``)
+     - The order of the 32 chains as routed: chain, position, clock domain
+       and flop, from ``scan_in`` to ``scan_out``. Every stage shifts
+       through the flop's inverting output (see Scan).
    * - SDC, ``func`` and ``shift``
      - The block's constraints as the timer read them on the routed
        layout, with the reference register of every port budget named, so
@@ -774,10 +784,10 @@ pessimistic, on the hold check of ``apb_pwdata[1]`` at SS in shift. The
 same check failed, as it must, on views of the same layout with one pin
 moved.
 
-Hold at FF is met by +7.6 ps in ``func`` and +4.8 ps in ``shift`` on the
-sign-off command's extraction, less than the 10 ps that the repair stage
-keeps on its own, so the chip should time the block flat with its netlist
-and SPEF rather than rely on the Liberty views alone.
+Hold at FF is met by +2.6 ps in both modes on the sign-off command's
+extraction (run P27; +7.6 and +4.8 ps in release 1.1), less than the 4 ps
+that the repair stage keeps on its own, so the chip should time the block
+flat with its netlist and SPEF rather than rely on the Liberty views alone.
 
 Engineering changes
 -------------------
@@ -792,19 +802,20 @@ a pin outside its lead, routes the changed nets again and saves
 opens the clock stage's database in both modes at SS and FF, extracts the
 wires and reads the constraints again on them, so that every port budget
 takes its reference register on extracted wires. It repairs setup with a
-5 ps margin and hold with a 10 ps margin, round by round, routing again
-where cells changed and extracting again, and saves ``4_4_eco.odb``. The
-hold margin covers the sign-off timer's other reading of the same layout,
-one corner a session on its own extraction, with the reference registers
-picked for that corner alone. The stage then places fill, connects the
+5 ps margin and hold with a 4 ps margin, round by round, pricing every net
+exactly, routing again where cells changed and extracting again, and saves
+``4_4_eco.odb``. The hold margin covers the largest spread measured between
+the flow's timer and the sign-off command's on the same layout (the
+specification, Sizing, Hold margins); the route stage's first hold repair,
+on global routes, keeps 1 ps, and the tree stage repairs no hold. Hold
+repair takes the HB delay cells alone, RVT first. The stage then places fill, connects the
 supplies and saves ``5_final.odb`` together with the routed DEF and
 netlist, and last extracts the wires and writes the SPEF. ``5_final.odb``
 is the database of the released layout. Every run from P9 on has used the
-separate repair stage, and every run from P22 on the clock stage. In P23
-the clock stage moved two SRAM taps up and took three cells to a slower
-flavour. The repair stage added 4,653 cells in two rounds (4,493 and then
-160 hold buffers, with 10 cells resized), and left setup at +27.6 ps and
-hold at +10.0 ps on its own extraction.
+separate repair stage, and every run from P22 on the clock stage. In P27
+the clock stage moved one SRAM tap up and took 11 cells to a slower
+flavour, and the repair stage added 418 hold buffers in one round, and left
+setup at +31.7 ps and hold at +4.1 ps on its own extraction.
 
 A later change, functional or metal-only, is made as an engineering change on
 the frozen design. No change is open now. The RTL, the testbench and the

@@ -301,7 +301,8 @@ single macros, each facing its own channel.
 Clock trees
 -----------
 
-The trees start at the clock-multiplexer wrappers. ``clk_core`` and
+The trees start at the clock-multiplexer wrappers, and each functional clock
+pin drives a BUFx12f beside it, which takes the wire to its mux. ``clk_core`` and
 ``clk_mac`` are built to one insertion target of about 300 ps (limit 380 ps)
 within 20 ps of each other, because every transfer between them carries the
 difference between the trees. Skew in each domain is at most 60 ps over all
@@ -386,6 +387,17 @@ its own reset, one in ``pclk`` for each fast reset, and one in each fast
 domain for ``rst_apb_n``. No chain ends on a synchronizer's first stage. Shift runs at 200 MHz and its hold is met at
 every corner.
 
+The SI pin of a scan flop is checked for hold in both modes, and a hop
+between flops on different clock nets carries their skew and the derates
+on the part of the tree that they don't share. Once the tree is built, each
+chain keeps its flops, its first and last flop and its domain, and is
+ordered again by the clock net at each flop's pin: the flops of one net
+follow each other in a walk by location, and the chain then goes on to the
+net whose hop costs least in wire and in hold need, the capture flop's
+arrival less the launch flop's plus 5% of the latency of each below their
+deepest common net, with up to 6 ps of need free. The hand-off views carry
+the chain order.
+
 Sizing
 ------
 
@@ -464,11 +476,56 @@ three 1,024-bit admission stages and the egress FIFO's head register. The
 floorplan stage derives the core from the netlist and the macros' LEF views;
 the outline of the frozen RTL is given under RTL freeze.
 
-Hold-fix buffers are held under 7% of the standard-cell area. Hold is fixed
-with the PDK's HB delay cells, and the hold area is budgeted by interface:
-SRAM inputs (about 4,900 pins), ingress inputs (1,100), transfers from
-``clk_core`` to ``clk_mac`` and scan shift. SLVT cells stay at or below 35%
-of cells, and LVT is the base flavour.
+Hold-fix buffers are held under 7% of the standard-cell area, and release
+1.2 aims at 5.0%. Hold is fixed with the PDK's HB delay cells alone, HB1 to
+HB3 in RVT and LVT: in RVT they give a fifth more delay for their area than
+in LVT, and two to three times what a buffer gives. RVT serves hold cells
+only. The hold area is budgeted by interface: SRAM inputs (about 4,900
+pins), ingress inputs (1,100), transfers from ``clk_core`` to ``clk_mac`` and
+scan shift. SLVT cells stay at or below 35% of cells, and LVT is the base
+flavour.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired twice: on global routes once the tree is built, and on
+extracted wires after detailed routing. None is repaired on placement
+estimates, which put the ``clk_core`` and ``clk_mac`` trees far enough apart
+that 948 transfers between them lay under the margin at FF, against 84 on
+global routes (run P23). Each repair pads only the ends that miss its
+margin, and each margin is the spread between the flow's timer and the
+sign-off command's, endpoint by endpoint on one routed layout, over the ends
+within 30 ps of failing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Spread measured (flow less sign-off)
+     - Margin
+   * - Global routes
+     - 0.3 to 0.9 ps on the mean at FF, standard deviation 1.8 to 2.9 ps (run
+       P23's routed layout timed on global routes)
+     - 1 ps
+   * - Extracted wires
+     - at most 4.0 ps at FF, 3.5 ps at SS and 4.0 ps at TT, in both modes
+       (run P25)
+     - 4 ps
+
+On global routes the margin keeps only the mean, so what the first repair
+pads extraction would still find short; the nearer ends are left to the
+repair on extracted wires, whose margin covers the largest spread seen. Two
+causes of spread were found and taken out before the margins were set. The
+layout tool's extraction read 7.2% more wire capacitance than sign-off's
+with the same rules, and counts only the adjacent layers around a wire now.
+The locked port model drives each clock pin from a BUFx2, and the tree stage
+moved the clock muxes 100 to 190 um from their pins, so that the pin's
+driver took a 20 to 24 fF wire whose capacitance the two extractions read
+6 to 8% apart; a strong buffer now stands at each functional clock pin. With
+sign-off's own parasitics the flow's timer came within 3.1 ps of sign-off
+at every end within 30 ps of failing (1.4 ps at FF), and loading both
+corners in one session, as the flow does, moved the spread's figures by
+under 0.1 ps against one corner a session.
 
 RTL freeze
 ----------

@@ -252,6 +252,56 @@ are given once the stage that measures them has run.
      - 0 (1)
      - 0
      - 15,874
+   * - P24
+     - before 2f53d1c
+     - routed, flow, sign-off slack
+     - +24.4
+     - 
+     - 0
+     - -3.2 (``func``, SS)
+     - 
+     - 0
+     - 15,179
+   * - P25
+     - 2f53d1c
+     - routed, flow, sign-off slack
+     - +29.6
+     - 
+     - 0
+     - +2.6 (FF)
+     - 
+     - 0
+     - 15,149
+   * - P26
+     - not committed
+     - routed, flow, sign-off slack
+     - +31.0
+     - 
+     - 0
+     - +1.1 (FF)
+     - 
+     - 0
+     - 15,115
+   * - P27
+     - 22026ad
+     - routed, whole sign-off
+     - +29.6
+     - 
+     - 0
+     - +2.6 (FF)
+     - 
+     - 0
+     - 15,149
+   * - P28
+     - af234b4
+     - routed, whole sign-off
+     - +29.6
+     - +57.1
+     - 0
+     - +2.6 (FF)
+     - 
+     - 0
+     - 15,151
 
 The records:
 
@@ -272,6 +322,10 @@ The records:
   of 9970371 with the flow of P22 and a routed hold margin of 10 ps, its own
   checks, the sign-off command's whole run, and the release run on the same
   build (release 1.1). The layout pictures in ``runs/`` are P23's.
+- ``hold_recovery.rst``: runs P24 to P28, the hold-fix area taken apart by
+  cause, the hold correlation with sign-off, the changes and their figures.
+- ``release_1_2.rst``: run P28, the release 1.2 candidate's ``make signoff``
+  and the sign-off command's whole run, and P27 before it.
 - ``release.rst``: run P16, one ``make signoff`` from a clean checkout
   with the flow of P13, its own checks, the sign-off command's whole run,
   and the release run on the same build (release 1.0).

@@ -1,0 +1,121 @@
+Sign-off run on run P28 (release 1.2 candidate)
+===============================================
+
+Run P28 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit af234b4 into an empty build folder, with the locked
+limits beside the checkout, on 15 cores, the flow at four threads. It
+started at 13:24 and ended about an hour later. ``make signoff`` ended with
+exit 1, because the views check failed (below); the sign-off command's
+whole run passed. Run P27, the same from a clean checkout of 22026ad
+without the repair of the test pins' limits, ended with SIGNOFF FAIL on the
+electrical check (149 clock-gate SE pins over the 320 ps slew limit at SS,
+worst 374.4 ps) and the same views-check miss.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   xcheck: PASS, 969 clk_core cycles with every control output known
+   clock report: PASS
+   scan_shift: PASS, 32 of 32 chains, four-state, 1016 cycles, 8 s
+   hold buffers: PASS, 293.7 um2 is 1.94% of the standard-cell area, under 7% (1060.5 um2)
+   aim of release 1.2: at most 5% (757.5 um2), met by 463.9 um2
+   cell mix: PASS, SLVT is 9.49% of the standard cells, at most 35%
+   own checks: PASS, every check failed on its bad input
+   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...        (placed against the RTL)
+   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ...       (routed against placed)
+   lef pins: PASS, 2367 signal pins on their sides and layers within 0.001 um, 2 supply pins with their M8 and M9 straps, M1 to M7 blocked
+   liberty timing: PASS for egress_shaper_ss, _tt, _ff and _shift_tt, _shift_ff
+   FAIL apb_pwrite hold against scan_clk: model 103.4 ps, flat 88.2 ps, pessimistic by 15.2 ps
+   liberty timing: FAIL, 1 figures of egress_shaper_shift_ss.lib are over 5 ps optimistic or 15 ps pessimistic against flat timing, or are missing on one side
+   own checks: PASS, every check failed on its bad input                         (the views)
+   views-check: failed: shift_ss
+   signoff: failed: views-check
+
+Sign-off command
+----------------
+
+.. code-block:: text
+
+   SIGNOFF PASS egress_shaper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Worst slack in ps, run P28, sign-off command
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at SS
+     - Hold at TT
+     - Hold at FF
+   * - ``func``
+     - +29.6 (``clk_core``), +57.1 (``clk_mac``), +3,733.5 (``pclk``)
+     - +5.2
+     - +7.0
+     - +2.6
+   * - ``shift``
+     - +483.7 (``scan_clk``)
+     - +4.9
+     - +7.0
+     - +2.6
+
+Other figures of the run: 81,168 cells, 15,150.5 um\ :sup:`2` of standard
+cells, utilization 67.99%, 1,625,413 um of wire, IR drop 1.95% (VDD) and
+1.93% (VSS), power on the workload at TT 359.1 mW, of which 302.0 mW the
+SRAMs' (estimate) and 57.1 mW the standard cells (clock 15.4, sequential
+19.7, combinational 22.0); release 1.1 (P23): 91,262 cells, 15,874.5
+um\ :sup:`2`, 360.4 mW and 58.3 mW.
+
+Clock report on P28
+-------------------
+
+.. code-block:: text
+
+   corner ss
+     clk_core 22405 registers, 40 macros: mean  334.4, earliest  300.6, latest  357.6, skew  57.0 ps
+              macro clock pins 15.9 to 33.8 ps ahead of the mean
+     clk_mac   3668 registers,  0 macros: mean  351.8, earliest  342.2, latest  377.7, skew  35.5 ps
+     clk_core and clk_mac means 17.4 ps apart
+     clk_core and pclk means 16.4 ps apart
+   corner ff
+     clk_core 22405 registers, 40 macros: mean  203.9, earliest  181.9, latest  224.2, skew  42.3 ps
+              macro clock pins 7.7 to 22.0 ps ahead of the mean
+     clk_core and clk_mac means 10.6 ps apart
+     clk_core and pclk means 11.7 ps apart
+   clock report: PASS
+
+Hold-fix cells by interface
+---------------------------
+
+.. list-table:: ``make hold-check``, P23 against P28
+   :header-rows: 1
+
+   * - Interface
+     - P23 ends / cells / um\ :sup:`2`
+     - P28 ends / cells / um\ :sup:`2`
+   * - SRAM inputs
+     - 70 / 71 / 4.9
+     - 1 / 1 / 0.1
+   * - Scan shift
+     - 6,929 / 7,151 / 426.5
+     - 77 / 77 / 4.8
+   * - Ingress inputs
+     - 929 / 2,627 / 204.3
+     - 981 / 1,948 / 156.2
+   * - Other input ports
+     - 4 / 5 / 0.3
+     - 1 / 1 / 0.1
+   * - ``clk_core`` to ``clk_mac`` and back
+     - 964 / 1,059 / 78.5
+     - 866 / 934 / 66.7
+   * - Other
+     - 1,898 / 4,174 / 342.2
+     - 522 / 896 / 65.8
+   * - Total
+     - 15,087 cells, 1,056.7 um\ :sup:`2`, 6.66%
+     - 3,857 cells, 293.7 um\ :sup:`2`, 1.94%
+
+Setup given back for hold: none measured; setup at SS in ``func`` went from
++28.7 to +29.6 ps (``clk_core``) and from +44.7 to +57.1 ps (``clk_mac``).
+The release run with ``--release`` on this build was started after this
+record was written.
