@@ -419,7 +419,7 @@ functional constraints hold ``scan_in`` at 0, so the chip should drive it low
 in functional mode. ``scan_out`` is bounded to 714 ps only to keep its nets
 short.
 
-.. list-table:: Worst slack in ps on extracted wires, run P23 (commit 9970371), sign-off command
+.. list-table:: Worst slack in ps on extracted wires, run P28 (commit af234b4), sign-off command
    :header-rows: 1
 
    * - Mode
@@ -428,21 +428,23 @@ short.
      - Hold at TT
      - Hold at FF
    * - ``func``
-     - +28.7 (``clk_core``), +44.7 (``clk_mac``), +3,805.4 (``pclk``)
-     - +22.1
-     - +14.4
-     - +7.6
+     - +29.6 (``clk_core``), +57.1 (``clk_mac``), +3,733.5 (``pclk``)
+     - +5.2
+     - +7.0
+     - +2.6
    * - ``shift``
-     - +668.8 (``rst_apb_n`` to ``apb_pready``), +1,763.0 (registers)
-     - +10.6
-     - +9.9
-     - +4.8
+     - +483.7 (``rst_apb_n`` to ``apb_pready``), +1,702.1 (registers)
+     - +4.9
+     - +7.0
+     - +2.6
 
 The worst ``clk_core`` setup path starts at a link SRAM's read data, so that
-figure is an estimate (see Estimates). Hold is met with 1,056.7 um\ :sup:`2`
-of hold-fix cells, 6.66% of the standard-cell area against the
-specification's 7% (``make hold-check`` on P23). Two fifths of it is on scan
-shift, a third on other paths and a fifth on the ingress inputs.
+figure is an estimate (see Estimates). Hold is met with 293.7 um\ :sup:`2`
+of hold-fix cells, 1.94% of the standard-cell area against the
+specification's 7% and the release's aim of 5.0% (``make hold-check`` on
+P28; 6.66% on P23). Half of it is on the ingress inputs, whose hold need
+the constraints set, and a fifth each on transfers between ``clk_core``
+and ``clk_mac`` and on other paths.
 
 Power
 -----
@@ -785,7 +787,7 @@ same check failed, as it must, on views of the same layout with one pin
 moved.
 
 Hold at FF is met by +2.6 ps in both modes on the sign-off command's
-extraction (run P27; +7.6 and +4.8 ps in release 1.1), less than the 4 ps
+extraction (run P28; +7.6 and +4.8 ps in release 1.1), less than the 4 ps
 that the repair stage keeps on its own, so the chip should time the block
 flat with its netlist and SPEF rather than rely on the Liberty views alone.
 
