@@ -20,7 +20,13 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
 set port_net [$port getNet]
 # through the port buffer, if any, to the clock mux
 while {1} {
-  set loads [lsort -unique [lmap iterm [$port_net getITerms] {$iterm getInst}]]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set loads [lsort -unique $loads]
   if {[llength $loads] != 1} {
     error "$clock_port drives [llength $loads] cells, not one clock mux"
   }
