@@ -117,5 +117,25 @@ Hold-fix cells by interface
 
 Setup given back for hold: none measured; setup at SS in ``func`` went from
 +28.7 to +29.6 ps (``clk_core``) and from +44.7 to +57.1 ps (``clk_mac``).
-The release run with ``--release`` on this build was started after this
-record was written.
+Release runs
+------------
+
+The sign-off command's release run on the same build, in the checkout at
+commit af234b4 with ``runs/signoff.csv`` taken back to release 1.1's figures
+before it, ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL egress_shaper (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+           fail cell_area_um2: 15151, recorded as 15874 (within 317)
+
+The record it compared against was P23's, since P28's record had been
+reverted in that checkout; the cell area had fallen by 4.6%. The release run
+was repeated on the same build in the checkout brought to commit 2ded2f7,
+which holds P28's record and changes records, documents, pictures and the
+picture script only after af234b4:
+
+.. code-block:: text
+
+   SIGNOFF PASS egress_shaper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
