@@ -42,3 +42,16 @@ proc layout_extraction_options {} {
   }
   return {-context_depth 1}
 }
+
+# Each input of a gate timed on its own table, as OpenROAD's timer and the
+# sign-off command time it. The layout tool takes the inputs of a gate that
+# carry one signal as switching together by default, which shortens their
+# early delays: on run P28 an AO331x1 read 26.7 ps from B1 rising at SS
+# where the tables give 46.1, and the shift model's hold of apb_pwrite came
+# out 15.2 ps above flat timing. The hand-off views are written this way, so
+# that the chip's timing of the block reads as the block's own sign-off.
+proc time_inputs_alone {} {
+  if {[info commands set_joint_inputs] ne ""} {
+    set_joint_inputs 0
+  }
+}
