@@ -124,6 +124,11 @@ read_sdc -mode shift $views_dir/shift.model.sdc
 define_scene $view_corner -mode func -liberty $libraries
 define_scene shift_$view_corner -mode shift -liberty $libraries
 read_spef $spef_file
+# Each input of a gate is timed on its own table, as sign-off and the chip's
+# flat timing read it: inputs that carry one signal taken as switching
+# together made the shift model's hold of apb_pwrite 15.2 ps pessimistic on
+# run P28.
+time_inputs_alone
 
 # Port delays and loads are set aside while the model is made, and every
 # arc starts at a clock pin with the propagated tree behind it, so the

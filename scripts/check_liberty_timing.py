@@ -11,12 +11,14 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # The model and the flat timing come from two timers that read the same
 # SPEF. A model figure may be optimistic, so that the chip sees more margin
 # than the block has, by at most 5 ps, which stays under the 8 ps hold
-# uncertainty of the constraints. It may be pessimistic by up to 15 ps,
-# since that costs only margin. The two timers read the state-dependent
-# arcs of some complex cells apart, so that one early AO32x1 delay came out
-# 23.8 ps in the model's timer and 37.8 ps in the flat one.
+# uncertainty of the constraints. It may be pessimistic by as much, which
+# costs the chip margin. Models written with the inputs of a gate that carry
+# one signal taken as switching together read early delays of complex cells
+# up to 19 ps short of the tables (an AO331x1 at SS on run P28) and missed a
+# 15 ps bound; written with each input alone, run P28's six models came
+# within 2.2 ps of flat timing.
 DEFAULT_TOLERANCE_PS = 5.0
-DEFAULT_PESSIMISM_PS = 15.0
+DEFAULT_PESSIMISM_PS = 5.0
 
 CLOCK_ARCS = ("min_clock_tree_path", "max_clock_tree_path", "min_pulse_width", "minimum_period")
 TRANSITION_AXES = ("related_pin_transition", "constrained_pin_transition", "input_net_transition")
