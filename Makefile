@@ -152,7 +152,8 @@ hold-parts: cts
 
 # hold slack and clock arrivals of the flow's timer against sign-off's on the
 # routed layout, endpoint by endpoint, on the flow's extraction and on
-# sign-off's own; sign-off must have run into its default folder
+# sign-off's own, there also with each gate input timed alone as sign-off
+# times it; sign-off must have run into its default folder
 HOLD_CORRELATION_DIR := $(BUILD)/hold_correlation
 SIGNOFF_TIMING := $(BUILD)/signoff/$(TOP)/timing
 hold-correlation: repair
@@ -167,11 +168,17 @@ hold-correlation: repair
 		HOLD_WIRES=$(abspath $(BUILD))/signoff/$(TOP)/parasitics/$(shell echo $(corner) | tr a-z A-Z).spef \
 		HOLD_SLACK_MAX=100000 HOLD_PARTS=$(abspath $(HOLD_CORRELATION_DIR))/signoff_wires_$(mode)_$(corner).tsv \
 		$(LAYOUT_ENV) $(PNR) scripts/hold_parts.tcl \
-		> $(HOLD_CORRELATION_DIR)/signoff_wires_$(mode)_$(corner).log 2>&1 || { tail -5 $(HOLD_CORRELATION_DIR)/signoff_wires_$(mode)_$(corner).log; exit 1; };))
+		> $(HOLD_CORRELATION_DIR)/signoff_wires_$(mode)_$(corner).log 2>&1 || { tail -5 $(HOLD_CORRELATION_DIR)/signoff_wires_$(mode)_$(corner).log; exit 1; };\
+		HOLD_ODB=$(abspath $(LAYOUT_DIR))/5_final.odb HOLD_CORNER=$(corner) HOLD_MODE=$(mode) HOLD_INPUTS=alone \
+		HOLD_WIRES=$(abspath $(BUILD))/signoff/$(TOP)/parasitics/$(shell echo $(corner) | tr a-z A-Z).spef \
+		HOLD_SLACK_MAX=100000 HOLD_PARTS=$(abspath $(HOLD_CORRELATION_DIR))/signoff_wires_alone_$(mode)_$(corner).tsv \
+		$(LAYOUT_ENV) $(PNR) scripts/hold_parts.tcl \
+		> $(HOLD_CORRELATION_DIR)/signoff_wires_alone_$(mode)_$(corner).log 2>&1 || { tail -5 $(HOLD_CORRELATION_DIR)/signoff_wires_alone_$(mode)_$(corner).log; exit 1; };))
 	$(PYTHON) scripts/hold_correlation.py --signoff $(SIGNOFF_TIMING) --json $(HOLD_CORRELATION_DIR)/summary.json \
 		$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),\
 			flow:$(mode):$(corner):$(HOLD_CORRELATION_DIR)/flow_$(mode)_$(corner).tsv:$(HOLD_CORRELATION_DIR)/flow_sinks_$(mode)_$(corner).tsv \
-			signoff-wires:$(mode):$(corner):$(HOLD_CORRELATION_DIR)/signoff_wires_$(mode)_$(corner).tsv)) \
+			signoff-wires:$(mode):$(corner):$(HOLD_CORRELATION_DIR)/signoff_wires_$(mode)_$(corner).tsv \
+			signoff-wires-alone:$(mode):$(corner):$(HOLD_CORRELATION_DIR)/signoff_wires_alone_$(mode)_$(corner).tsv)) \
 		| tee $(HOLD_CORRELATION_DIR)/summary.txt
 
 # scan hops of the routed layout by the level of the clock net that their

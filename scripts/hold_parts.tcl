@@ -16,7 +16,10 @@
 # routed stage as the flow does, both modes at the slow and fast corners in
 # one session, extracts the wires there and reports the scene of the corner
 # and mode asked for. HOLD_SINKS names a file for the clock arrival at every
-# register clock pin, midway between early and late.
+# register clock pin, midway between early and late. HOLD_INPUTS=alone times
+# each input of a gate on its own table, as sign-off does, where the flow's
+# steps take inputs that carry one signal as switching together (joint, the
+# default).
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 source [file join [file dirname [file normalize [info script]]] extracted_session.tcl]
@@ -30,6 +33,7 @@ set slack_max [env_or HOLD_SLACK_MAX 40]
 set extra_libs [env_or HOLD_EXTRA_LIBS ""]
 set session [env_or HOLD_SESSION single]
 set sinks_file [env_or HOLD_SINKS ""]
+set inputs [env_or HOLD_INPUTS joint]
 
 proc fail {message} {
   puts "hold parts: ERROR $message"
@@ -40,8 +44,8 @@ proc fail {message} {
 if {$db_file eq "" || $table_file eq ""} {
   fail "HOLD_ODB and HOLD_PARTS must be set"
 }
-if {$corner ni {ss tt ff} || $mode ni {func shift}} {
-  fail "corner $corner or mode $mode unknown"
+if {$corner ni {ss tt ff} || $mode ni {func shift} || $inputs ni {joint alone}} {
+  fail "corner $corner, mode $mode or inputs $inputs unknown"
 }
 
 set early_derate 0.95
@@ -105,6 +109,10 @@ try {
     set scene_args {}
   }
 
+  if {$inputs eq "alone"} {
+    time_inputs_alone
+  }
+
   # early arrival at each port budget's reference pin
   set reference_arrival [dict create]
   foreach {clock arguments} $references {
@@ -121,7 +129,7 @@ try {
 
   set block [ord::get_db_block]
   set output [open $table_file w]
-  puts $output "# [join [list corner $corner mode $mode wires [file tail $wires] db [file tail $db_file]] { }]"
+  puts $output "# [join [list corner $corner mode $mode wires [file tail $wires] db [file tail $db_file] inputs $inputs] { }]"
   puts $output [join {class endpoint startpoint launch capture slack launch_edge capture_edge skew ocv credit
     clock_to_q wire hold uncertainty} "\t"]
   set count 0
