@@ -28,7 +28,7 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tc
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
 
-.PHONY: ci-function ci-layout ci-signoff-layout views views-check branch-proofs unit-tests clock-picture routed-evening clock-levels \
+.PHONY: ci-function ci-layout ci-signoff-layout views views-check clock-to-output branch-proofs unit-tests clock-picture routed-evening clock-levels \
 	hold-parts hold-correlation scan-hops clock-trade
 .PHONY: all synth floorplan place cts route clock repair gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
 	bench model xcheck early equiv equiv-routed ci signoff clean
@@ -249,6 +249,12 @@ views-check: views
 	done; \
 	PYTHON=$(PYTHON) bash tests/own_checks/views.sh $(LAYOUT_DIR) $(VIEWS_DIR) || failed="$$failed bad_views"; \
 	if [ -n "$$failed" ]; then echo "views-check: failed:$$failed"; exit 1; fi
+
+# the clock-to-output table of the integration notes, from the timing models;
+# RUN_NAME names the run
+clock-to-output: views
+	@test -n "$(RUN_NAME)" || { echo "clock-to-output: set RUN_NAME"; exit 2; }
+	$(PYTHON) scripts/clock_to_output.py --views $(VIEWS_DIR) --run "$(RUN_NAME)"
 
 # the one-page hold report, from the last whole sign-off run and the hold count
 # of the same layout; RUN_NAME names the run, such as "P8, commit abc1234"
