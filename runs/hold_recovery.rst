@@ -167,7 +167,8 @@ The causes were looked for one at a time on P23's routed layout:
   more early. The flow takes ``-context_depth 1`` (``tools/layout_steps.tcl``)
   and the routed repair prices every net exactly.
 - The SRAM derate. The SRAM inputs read up to 9 ps below sign-off in the
-  flow, never above, so they need nothing.
+  flow, never above, so they need nothing. The gap is not the derate but
+  the reading of inputs that switch together (below).
 - The clock pins' driving cell. On P24 the transfers into ``clk_mac`` read
   7.2 ps above sign-off at SS on the mean and 10.6 ps at most, and 51 of them
   missed hold in sign-off. ``clk_mac``'s registers came out 11.6 ps earlier in
@@ -188,6 +189,50 @@ and leaves the nearer ends to the routed repair. The clock arrivals after
 the change lie 3 to 4 ps early in the flow on the mean; for hold that is
 common to launch and capture on most ends, and the slack spread above is
 what the margin covers.
+
+Inputs switching together
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views check of run P28 found the shift model's hold figure of
+``apb_pwrite`` 15.2 ps above flat timing at SS. The path runs through an
+AO331x1 whose B1 and B2 carry the same signal: the layout tool's timer
+takes such inputs as switching together and read 26.7 ps from B1 rising,
+where the library's table gives 46.1 ps, which OpenROAD's timer and so
+sign-off read. The timing models are now written with each input on its
+own table (``time_inputs_alone`` in ``tools/layout_steps.tcl``), and the six
+models of P28's layout came within -2.2 and +1.3 ps of flat timing (run
+P29, ``release_1_2.rst``).
+
+The flow's own timing keeps the joint reading, which is the more cautious
+one for hold. ``make hold-correlation`` now reads sign-off's parasitics a
+second time with each input alone. Its two readings on sign-off's
+parasitics, on run P29 (the layout of P28), over every hold end, flow less
+sign-off:
+
+.. code-block:: text
+
+                         joint inputs (flow)             each input alone
+                  ends   mean     min     p1    max     mean     min     p1    max
+   func  SS      59013  -0.13  -37.42  -10.48  +2.69    +0.09   -0.68  -0.17  +2.69
+   func  TT      59013  -0.12  -27.74   -7.55  +1.05    +0.03   -0.48  -0.14  +1.05
+   func  FF      59013  -0.06  -21.39   -5.71  +1.32    +0.04   -0.30  -0.10  +1.32
+   shift SS      59438  -0.14  -37.42  -10.45  +2.31    +0.07   -0.68  -0.17  +2.31
+   shift TT      59438  -0.12  -27.74   -7.52  +1.18    +0.03   -0.48  -0.14  +1.18
+   shift FF      59438  -0.07  -21.39   -5.69  +0.96    +0.03   -0.30  -0.10  +0.96
+
+With each input alone the flow's timer on sign-off's parasitics equals
+sign-off to within -0.68 and +2.69 ps at every end, so the joint reading is
+the whole of the cautious tail. Near failing it is small: of the 34,374
+``func`` ends within 30 ps of failing at FF, the joint reading puts the
+register ends (6,585) 5.1 ps low at the first percentile and 8.7 ps at
+most, the SRAM inputs (876) 9.0 and 9.3 ps, and the 17 ends under 4 ps are
+the same in both readings. A probe session on sign-off's FF parasitics
+found 14 ends between 5 and 10 ps of slack that read more than 0.5 ps
+higher with each input alone, so the joint reading can have padded few
+ends at the routed repair's 4 ps margin; how many of the 3,857 hold-fix
+cells it accounts for was not measured. The margins above stand: they
+cover the hopeful side of the spread, which the joint reading does not
+touch.
 
 Scan order by shared clock
 --------------------------

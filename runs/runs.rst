@@ -302,6 +302,16 @@ are given once the stage that measures them has run.
      - 
      - 0
      - 15,151
+   * - P29
+     - 1eee137
+     - routed, whole sign-off, release
+     - +29.6
+     - +57.1
+     - 0
+     - +2.6 (FF)
+     - 
+     - 0
+     - 15,151
 
 The records:
 
@@ -322,10 +332,12 @@ The records:
   of 9970371 with the flow of P22 and a routed hold margin of 10 ps, its own
   checks, the sign-off command's whole run, and the release run on the same
   build (release 1.1). The layout pictures in ``runs/`` are P23's.
-- ``hold_recovery.rst``: runs P24 to P28, the hold-fix area taken apart by
-  cause, the hold correlation with sign-off, the changes and their figures.
-- ``release_1_2.rst``: run P28, the release 1.2 candidate's ``make signoff``
-  and the sign-off command's whole run, and P27 before it.
+- ``hold_recovery.rst``: runs P24 to P29, the hold-fix area taken apart by
+  cause, the hold correlation with sign-off, the reading of gate inputs
+  that switch together, the changes and their figures.
+- ``release_1_2.rst``: run P29, release 1.2's ``make signoff``, the
+  sign-off command's whole run and its release run; run P28, the candidate
+  before it with the same layout, and P27.
 - ``release.rst``: run P16, one ``make signoff`` from a clean checkout
   with the flow of P13, its own checks, the sign-off command's whole run,
   and the release run on the same build (release 1.0).
