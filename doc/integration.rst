@@ -729,7 +729,7 @@ read at a sharp clock edge and with no load beyond the pin's own, and they
 include the block's insertion at the corner, without any driver at the
 clock pin.
 
-.. list-table:: Clock to output in ps, run P23 (commit 9970371), Liberty views
+.. list-table:: Clock to output in ps, run P29 (commit 1eee137), Liberty views (made by ``make clock-to-output``)
    :header-rows: 1
    :widths: 14 30 14 14 14 14
 
@@ -742,49 +742,54 @@ clock pin.
    * - ``func``
      - ``in_ready``
      - ``clk_core``
-     - 422.0 to 444.5
-     - 315.4 to 331.2
-     - 254.8 to 268.1
+     - 416.1 to 435.9
+     - 311.6 to 324.7
+     - 252.3 to 263.7
    * - ``func``
      - ``out_*`` (1,102)
      - ``clk_mac``
-     - 353.7 to 472.2
-     - 269.3 to 351.8
-     - 222.3 to 283.4
+     - 366.3 to 463.1
+     - 280.3 to 346.4
+     - 232.8 to 281.8
    * - ``func``
-     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_*`` (34)
      - ``pclk``
-     - 373.6 to 542.9
-     - 285.4 to 392.6
-     - 236.0 to 309.4
+     - 431.2 to 604.7
+     - 322.3 to 449.3
+     - 261.6 to 361.7
    * - ``func``
-     - ``scan_out[31:0]``, each on its chain's clock
-     - all three
-     - 401.0 to 824.3
-     - 301.7 to 613.5
-     - 245.8 to 494.5
+     - ``scan_out`` (32)
+     - all of ``clk_core``, ``clk_mac``, ``pclk``
+     - 443.7 to 817.4
+     - 336.5 to 598.8
+     - 275.1 to 480.4
    * - ``shift``
-     - ``in_ready``, ``out_*``, ``apb_*``
+     - ``apb_*``, ``in_ready``, ``out_*`` (1,137)
      - ``scan_clk``
-     - 394.4 to 584.9
-     - 295.5 to 420.0
-     - 241.3 to 329.8
+     - 394.0 to 614.8
+     - 298.9 to 445.7
+     - 246.8 to 350.2
    * - ``shift``
-     - ``scan_out[31:0]``
+     - ``scan_out`` (32)
      - ``scan_clk``
-     - 456.2 to 879.2
-     - 340.1 to 651.4
-     - 276.3 to 524.6
+     - 482.4 to 855.1
+     - 364.7 to 626.4
+     - 298.2 to 502.9
 
-``make views-check`` ran on P23 and passed. It found the abstract's 2,367
-signal pins on their sides and layers within 0.001 um of the routed DEF, with
-both supply pins on their M8 and M9 straps and M1 to M7 blocked. It compared
-the port figures of each of the six Liberty views with flat timing of the
-views' netlist and SPEF at the same corner, and found each at most 5 ps
-optimistic and 15 ps pessimistic. The largest difference was 14.0 ps,
-pessimistic, on the hold check of ``apb_pwdata[1]`` at SS in shift. The
-same check failed, as it must, on views of the same layout with one pin
-moved.
+``make views-check`` ran on P29 and passed. It found the abstract's 2,367
+signal pins on their sides and layers within 0.001 um of the routed DEF,
+with both supply pins on their M8 and M9 straps and M1 to M7 blocked. It
+compared the port figures of each of the six Liberty views with flat timing
+of the views' netlist and SPEF at the same corner, and found each at most 5
+ps optimistic and 5 ps pessimistic. The largest difference was 2.21 ps,
+optimistic, on the hold check of ``in_data[1002]`` at SS in ``func``; the
+largest pessimistic one 1.31 ps (``scan_out[31]`` late at SS in shift). The
+models time each input of a gate on its own table, as sign-off and flat
+timing of the chip do; P28's models, written with inputs that carry one
+signal taken as switching together, were up to 15.2 ps pessimistic
+(``apb_pwrite`` in shift at SS). The same check failed, as it must, on views
+of the same layout with one pin moved and with one hold figure lowered by 20
+ps.
 
 Hold at FF is met by +2.6 ps in both modes on the sign-off command's
 extraction (run P28; +7.6 and +4.8 ps in release 1.1), less than the 4 ps

@@ -527,6 +527,15 @@ at every end within 30 ps of failing (1.4 ps at FF), and loading both
 corners in one session, as the flow does, moved the spread's figures by
 under 0.1 ps against one corner a session.
 
+The flow's timer takes the inputs of a gate that carry one signal as
+switching together, and sign-off times each input alone. That reading
+makes the flow the more cautious one, by up to 9.3 ps within 30 ps of
+failing and 37.4 ps at worst (run P29), and so lies outside the hopeful
+side that the margins cover; with each input alone, the flow's timer on
+sign-off's parasitics came within -0.7 and +2.7 ps of sign-off at every end.
+The repairs keep the cautious reading. The hand-off timing models are
+written with each input alone, as the chip's sign-off will read the block.
+
 RTL freeze
 ----------
 
