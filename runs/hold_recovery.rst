@@ -234,6 +234,12 @@ cells it accounts for was not measured. The margins above stand: they
 cover the hopeful side of the spread, which the joint reading does not
 touch.
 
+The same run's reading on the flow's own extraction, over the ends within
+30 ps of failing, gave a largest hopeful spread of 3.37 ps at SS, 4.43 ps
+at TT (``func``; 3.66 in shift) and 4.00 ps at FF. TT thus exceeds the
+routed repair's 4 ps margin by 0.43 ps on P29, against 4.0 on P25; the
+repair works at SS and FF only, and sign-off's hold at TT is +7.0 ps.
+
 Scan order by shared clock
 --------------------------
 
