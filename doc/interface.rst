@@ -219,6 +219,9 @@ snapshot. The snapshot takes each counter's value after the increment of the
 capture cycle, and the clear option then restarts every counter from 0, so
 no increment is lost or counted twice.
 
+Change ``lost_count`` adds one more 32-bit counter, of the packets lost at link
+errors (see Lost packets), read through the same snapshot as ``LOST``.
+
 Shaping
 -------
 
@@ -335,6 +338,12 @@ a multiple of 4, or a write to a read-only register, completes with
      - core
      - bits 10 to 0 used cells, bits 25 to 16 used descriptors, at the last
        snapshot
+   * - 0x144
+     - ``LOST``
+     - RO
+     - core
+     - packets lost at link errors (see Lost packets), at the last
+       snapshot; added by change ``lost_count``
 
 Configuration
 ~~~~~~~~~~~~~
@@ -360,7 +369,7 @@ A write of ``SNAPSHOT`` with ``take`` set requests a snapshot, with
 ``clear`` also set a snapshot and clear. ``STATUS.snapshot_busy`` is set
 until the snapshot registers hold the new values. A write of ``SNAPSHOT``
 while a snapshot is in flight waits like a configuration write, and so does a
-read of a counter or of ``OCCUPANCY``. A write of ``SNAPSHOT`` without
+read of a counter, of ``OCCUPANCY`` or of ``LOST`` (change ``lost_count``). A write of ``SNAPSHOT`` without
 ``take`` does nothing.
 
 Resets
@@ -410,7 +419,75 @@ while counters and configuration are kept. The packet open at the ingress is
 dropped and counted as dropped, and beats are discarded until the next
 ``in_sop``. Packets that were waiting in the buffer are lost and keep the
 counts they were given, so after a link error the counters no longer match
-the egress.
+the egress. Since change ``lost_count`` the lost packets are counted in
+``LOST``, as the next section gives.
+
+Lost packets (change ``lost_count``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet *starts on the egress* when its first beat leaves the buffer for
+the egress FIFO. From there it is sent on the egress port, whole, trimmed or
+truncated, unless a ``rst_core_n`` or ``rst_mac_n`` reset ends it first. The
+admission writes a packet's descriptor in the cycle in which it counts the
+packet, so a packet counted as admitted or trimmed has its descriptor
+written.
+
+A packet is lost at a link error, and counted once in the lost counter, when
+it was counted as admitted or trimmed and had not started on the egress when
+the error re-initialised the buffer. The packet on the egress, which ends
+truncated, and every packet that started before it have started, and are not
+counted. The packet open at the ingress is counted as dropped, and neither it
+nor any other dropped packet counts as lost.
+
+The block keeps the number of *waiting* packets: those counted as admitted or
+trimmed and not yet started, less those whose first beat a ``rst_mac_n``
+reset discarded before it left the buffer (they are lost to the reset, not
+to a link error, and are not counted). In the ``clk_core`` cycle that a link
+error re-initialises the buffer, the lost counter adds the waiting packets of
+that cycle, and the number of waiting packets restarts from 0. These events
+of that same cycle have these outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event in the cycle of the error
+     - Outcome
+   * - A packet is counted as admitted or trimmed
+     - It is waiting, and counted as lost: its descriptor is discarded by
+       the re-initialisation.
+   * - A packet's first beat leaves the buffer for the egress FIFO
+     - It has started, and is not counted as lost.
+   * - A first beat between the buffer and the egress FIFO is discarded by
+       the error, or by a ``rst_mac_n`` reset in the same cycle
+     - The packet has not started, and is counted as lost.
+   * - A snapshot
+     - ``LOST`` at the snapshot includes the packets of this error.
+   * - A snapshot with ``clear``
+     - ``LOST`` at the snapshot includes the packets of this error, and the
+       lost counter then restarts from 0, so none is lost or counted twice.
+
+A second link error cannot come before the re-initialisation of the first
+has ended: the read engine follows no link while the buffer is being
+initialised. The number of waiting packets is then 0 or counts only packets
+admitted since, and each error adds its own.
+
+The lost counter is 32 bits wide and wraps like the packet counters. It and
+``LOST`` are cleared by ``rst_core_n``, and the lost counter by a snapshot
+with ``clear``. The number of waiting packets is cleared by ``rst_core_n`` and
+by a link error, and never by a snapshot. ``rst_mac_n`` and ``rst_apb_n`` do
+not change the lost counter or ``LOST``.
+
+Over an interval that starts at the release of ``rst_core_n``, or at a
+snapshot with ``clear`` taken while no counted packet is waiting, on its way
+from the buffer or on the egress, and that ends at a snapshot taken with the
+ingress idle and the egress drained, with no ``rst_mac_n`` reset in between,
+the packets sent on the egress port (whole, trimmed or truncated, each one
+``out_sop``) plus ``LOST`` equal the sum of ``ADMIT`` and ``TRIM`` over the
+four classes. A ``rst_mac_n`` reset loses the packets in the egress and the
+packets whose first beat it discards, none of which ``LOST`` counts, so over
+an interval with such a reset the sum of ``ADMIT`` and ``TRIM`` is at least
+the packets sent plus ``LOST``.
 
 Shared resources
 ----------------
@@ -439,6 +516,10 @@ fixed, and none of them is lost.
      - Both take effect in the same cycle.
    * - Counter increment and snapshot, or snapshot with clear
      - The snapshot includes the increment, and the clear keeps none of it.
+   * - Link error and snapshot, or snapshot with clear (change
+       ``lost_count``)
+     - The snapshot's ``LOST`` includes the packets of the error, and the
+       clear keeps none of them.
    * - APB write and a handshake in flight for the same domain
      - The write waits until the handshake ends.
    * - APB access and a reset of the register's domain
