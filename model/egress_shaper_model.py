@@ -32,6 +32,7 @@ REGISTER_OFFSETS = {
     **{f"TRIM{c}": 0x104 + 16 * c for c in range(CLASSES)},
     **{f"DROP{c}": 0x108 + 16 * c for c in range(CLASSES)},
     "OCCUPANCY": 0x140,
+    "LOST": 0x144,
 }
 
 CONFIG_RESET_VALUES = {
@@ -61,6 +62,15 @@ def ceil_div(numerator: int, denominator: int) -> int:
 
 def cells_for(length: int) -> int:
     return ceil_div(length, BEAT_BYTES)
+
+
+def register_name(offset: int) -> str:
+    """An offset not listed, or not a multiple of 4, completes with
+    apb_pslverr and raises KeyError here."""
+    for name, listed in REGISTER_OFFSETS.items():
+        if listed == offset:
+            return name
+    raise KeyError(f"no register at offset 0x{offset:03x}")
 
 
 # configuration
@@ -308,6 +318,11 @@ def packet_beats(data: bytes, timestamp: int, port: int) -> list[IngressBeat]:
 def frame(beats: Iterable[IngressBeat]) -> tuple[list[FramedPacket], int]:
     """Packets in the order their outcome is decided, and the count of beats
     discarded outside a packet. A packet still open at the end is left out."""
+    packets, discarded, _ = frame_with_open_packet(beats)
+    return packets, discarded
+
+
+def frame_with_open_packet(beats: Iterable[IngressBeat]) -> tuple[list[FramedPacket], int, FramedPacket | None]:
     packets = []
     discarded = 0
     open_packet = None
@@ -333,29 +348,42 @@ def frame(beats: Iterable[IngressBeat]) -> tuple[list[FramedPacket], int]:
                 open_packet.data = open_packet.data[:MAX_PACKET_BYTES]
             packets.append(open_packet)
             open_packet = None
-    return packets, discarded
+    return packets, discarded, open_packet
 
 
 # counters
 
 class Counters:
-    def __init__(self, values: Sequence[int] | None = None):
+    """values holds the packet counters in register order. The lost counter
+    of change lost_count is kept apart, so values keeps its twelve entries."""
+
+    def __init__(self, values: Sequence[int] | None = None, lost: int = 0):
         self.values = list(values) if values is not None else [0] * (3 * CLASSES)
+        self.lost = lost
 
     def increment(self, traffic_class: int, outcome: Outcome) -> None:
         index = 3 * traffic_class + outcome.value
         self.values[index] = (self.values[index] + 1) & COUNTER_MASK
 
+    def add_lost(self, count: int) -> None:
+        self.lost = (self.lost + count) & COUNTER_MASK
+
     def __getitem__(self, name: str) -> int:
+        if name == "LOST":
+            return self.lost
         return self.values[COUNTER_NAMES.index(name)]
 
     def as_dict(self) -> dict:
-        return dict(zip(COUNTER_NAMES, self.values))
+        return {**dict(zip(COUNTER_NAMES, self.values)), "LOST": self.lost}
+
+    def clear(self) -> None:
+        self.values = [0] * (3 * CLASSES)
+        self.lost = 0
 
     def snapshot(self, clear: bool = False) -> dict:
         taken = self.as_dict()
         if clear:
-            self.values = [0] * (3 * CLASSES)
+            self.clear()
         return taken
 
 
@@ -381,6 +409,13 @@ class ModelResult:
     discarded_beats: int
 
 
+@dataclass
+class LinkErrorResult(ModelResult):
+    started: list = field(default_factory=list)
+    lost: list = field(default_factory=list)
+    snapshot: dict | None = None
+
+
 VerdictSource = Verdict | Occupancy | Callable[[FramedPacket, int, int], Verdict]
 
 
@@ -388,6 +423,25 @@ class EgressShaperModel:
     def __init__(self, config: Config | None = None, counters: Counters | None = None):
         self.config = config or Config.from_registers()
         self.counters = counters or Counters()
+        self.snapshot_registers = Counters().as_dict()
+
+    def snapshot(self, clear: bool = False) -> dict:
+        self.snapshot_registers = self.counters.snapshot(clear)
+        return dict(self.snapshot_registers)
+
+    def read_snapshot(self, register: str | int) -> int:
+        """A packet counter or LOST at the last snapshot, by name or offset.
+        OCCUPANCY is not modelled."""
+        name = register_name(register) if isinstance(register, int) else register
+        if name not in self.snapshot_registers:
+            raise KeyError(f"not a counter register: {register!r}")
+        return self.snapshot_registers[name]
+
+    def reset_core(self) -> None:
+        """rst_core_n clears the counters, the lost counter and the snapshot
+        registers. The configuration image is kept."""
+        self.counters.clear()
+        self.snapshot_registers = Counters().as_dict()
 
     def resolve_verdict(self, source: VerdictSource, packet: FramedPacket) -> Verdict:
         traffic_class = self.config.port_class(packet.port)
@@ -430,6 +484,16 @@ class EgressShaperModel:
         """verdicts gives one entry for every packet head, in order, cut and
         over-length packets included."""
         packets, discarded = frame(beats)
+        results = self.decide_all(packets, verdicts)
+        return ModelResult(
+            packets=results,
+            beats=[beat for result in results for beat in result.beats],
+            trailers=[result.trailer for result in results if result.trailer is not None],
+            counters=self.counters,
+            discarded_beats=discarded,
+        )
+
+    def decide_all(self, packets: Iterable[FramedPacket], verdicts: Iterable[VerdictSource]) -> list[PacketResult]:
         sources = iter(verdicts)
         results = []
         for packet in packets:
@@ -438,12 +502,57 @@ class EgressShaperModel:
             except StopIteration:
                 raise ValueError("fewer verdicts than packet heads") from None
             results.append(self.decide(packet, source))
-        return ModelResult(
+        return results
+
+    def run_link_error(self, beats: Iterable[IngressBeat], verdicts: Iterable[VerdictSource],
+                       started: int, beats_sent: int | None = None,
+                       snapshot: bool = False, clear: bool = False) -> LinkErrorResult:
+        """A link parity error right after beats, which start from an empty
+        buffer. verdicts is as for run_beats, for the packets that ended
+        before the error.
+
+        Of the admitted and trimmed packets, the first started ones have
+        started on the egress. The last of them is on the egress and ends
+        truncated after beats_sent beats of stored bytes, or has left whole
+        when beats_sent is None. The others were waiting and are added to the
+        lost counter. A packet still open at the ingress is dropped whatever
+        its verdict. snapshot and clear are the SNAPSHOT bits take and clear
+        written in the cycle of the error."""
+        packets, discarded, open_packet = frame_with_open_packet(beats)
+        results = self.decide_all(packets, verdicts)
+        if open_packet is not None:
+            open_packet.fault = Fault.CUT
+            results.append(self.decide(open_packet, Verdict.DROP))
+
+        leaving = [result for result in results if result.outcome is not Outcome.DROP]
+        if not 0 <= started <= len(leaving):
+            raise ValueError("more packets started than were admitted or trimmed")
+        if beats_sent is not None and started == 0:
+            raise ValueError("no packet on the egress to truncate")
+        sent = leaving[:started]
+        lost = leaving[started:]
+
+        if beats_sent is not None:
+            last = sent[-1]
+            ending = truncated_egress(last.stored, last.packet.timestamp, last.packet.length,
+                                      last.packet.port, last.traffic_class,
+                                      last.outcome is Outcome.TRIM, beats_sent)
+            last.trailer = ending[-1].data
+            last.beats = ending
+
+        # lost packets are added before a snapshot of the same cycle
+        self.counters.add_lost(len(lost))
+        taken = self.snapshot(clear) if snapshot else None
+
+        return LinkErrorResult(
             packets=results,
-            beats=[beat for result in results for beat in result.beats],
-            trailers=[result.trailer for result in results if result.trailer is not None],
+            beats=[beat for result in sent for beat in result.beats],
+            trailers=[result.trailer for result in sent],
             counters=self.counters,
             discarded_beats=discarded,
+            started=sent,
+            lost=lost,
+            snapshot=taken,
         )
 
     def run_packets(self, packets: Iterable[Packet]) -> ModelResult:

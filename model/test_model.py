@@ -12,12 +12,15 @@ from egress_shaper_model import (
     Occupancy,
     Outcome,
     Packet,
+    REGISTER_OFFSETS,
     Verdict,
     admission_verdict,
     burst_bound_violations,
     effective_snap,
     frame,
+    packet_beats,
     rate_register,
+    register_name,
     shaper_schedule,
     smooth_step,
     smooth_trace,
@@ -209,6 +212,22 @@ def test_register_decoding_by_offset():
     assert config.hold is True
 
 
+def test_lost_register_in_the_map():
+    assert REGISTER_OFFSETS["LOST"] == 0x144
+    assert register_name(0x144) == "LOST"
+    assert register_name(0x140) == "OCCUPANCY"
+    for offset in (0x146, 0x148, 0x14C):
+        with pytest.raises(KeyError):
+            register_name(offset)
+
+    model = EgressShaperModel()
+    assert model.read_snapshot(0x144) == 0
+    with pytest.raises(KeyError):
+        model.read_snapshot(0x148)
+    with pytest.raises(KeyError):
+        Config.from_registers({0x144: 1})
+
+
 def test_register_reset_values():
     config = Config.from_registers()
     assert config.rate == 0x800000
@@ -388,6 +407,138 @@ def test_truncated_trailer_follows_waiting_beat():
     assert len(beats) == 2
     check_beat(beats[0], data[:128], True, False, 0)
     check_beat(beats[1], trailer, False, True, 112)
+
+
+# link error and lost packets, port 3 in class 1 with snap 200, port 9 in class 3
+
+LINK_PORTS = {**TRIM_PORT, "PORT_CFG9": 0x00032600}
+
+
+def link_error_traffic(open_packet=True):
+    """Timestamp 1 leaves whole, 2 is trimmed and on the egress, 3 is
+    dropped, 4 to 6 are waiting (admitted, trimmed, admitted), 7 is over
+    length and 8 is open at the ingress."""
+    beats = []
+    verdicts = []
+    for length, timestamp, port, verdict in [
+        (64, 1, 0, Verdict.FULL),
+        (500, 2, 3, Verdict.TRIM),
+        (64, 3, 9, Verdict.DROP),
+        (300, 4, 0, Verdict.FULL),
+        (500, 5, 3, Verdict.TRIM),
+        (100, 6, 3, Verdict.TRIM),
+        (9729, 7, 0, Verdict.FULL),
+    ]:
+        beats += packet_beats(payload(length, seed=timestamp), timestamp, port)
+        verdicts.append(verdict)
+    if open_packet:
+        beats += packet_beats(payload(300), 8, 9)[:2]
+    return beats, verdicts
+
+
+def delivered_and_counted(beats, taken):
+    delivered = sum(1 for beat in beats if beat.sop)
+    counted = sum(taken[f"ADMIT{c}"] + taken[f"TRIM{c}"] for c in range(4))
+    return delivered + taken["LOST"], counted
+
+
+def test_link_error_loses_waiting_packets():
+    model = EgressShaperModel(Config.from_registers(LINK_PORTS))
+    beats, verdicts = link_error_traffic()
+    result = model.run_link_error(beats, verdicts, started=2, beats_sent=1)
+
+    assert [packet.packet.timestamp for packet in result.started] == [1, 2]
+    assert [packet.packet.timestamp for packet in result.lost] == [4, 5, 6]
+    assert result.counters["LOST"] == 3
+    assert result.counters.values == [
+        2, 0, 1,
+        1, 2, 0,
+        0, 0, 0,
+        0, 0, 2,
+    ]
+
+    trailer = bytes.fromhex("0200000000000000 f401 8000 03 01 03 01")
+    assert result.trailers[1] == trailer
+    assert len(result.beats) == 3
+    check_beat(result.beats[1], payload(500, seed=2)[:128], True, False, 0, 2, 3)
+    check_beat(result.beats[2], trailer, False, True, 112, 2, 3)
+
+    taken = model.snapshot()
+    assert taken["LOST"] == 3
+    delivered, counted = delivered_and_counted(result.beats, taken)
+    assert delivered == counted == 5
+
+    after = model.run_packets([
+        Packet(payload(64), 9, 3, Verdict.TRIM),
+        Packet(payload(700), 10, 0, Verdict.FULL),
+    ])
+    taken = model.snapshot()
+    assert delivered_and_counted(result.beats + after.beats, taken) == (7, 7)
+
+
+@pytest.mark.parametrize("started, beats_sent, lost", [
+    (0, None, 5),
+    (1, None, 4),
+    (3, 2, 2),
+    (2, None, 3),
+    (4, 1, 1),
+    (5, None, 0),
+])
+def test_link_error_keeps_delivered_plus_lost(started, beats_sent, lost):
+    model = EgressShaperModel(Config.from_registers(LINK_PORTS))
+    beats, verdicts = link_error_traffic()
+    result = model.run_link_error(beats, verdicts, started, beats_sent)
+    taken = model.snapshot()
+    assert taken["LOST"] == lost
+    assert sum(1 for beat in result.beats if beat.sop) == started
+    assert sum(1 for beat in result.beats if beat.eop) == started
+    delivered, counted = delivered_and_counted(result.beats, taken)
+    assert delivered == counted == 5
+
+
+@pytest.mark.parametrize("clear, lost_after", [(False, 8), (True, 0)])
+def test_snapshot_in_the_cycle_of_a_link_error(clear, lost_after):
+    model = EgressShaperModel(Config.from_registers(LINK_PORTS), Counters(lost=5))
+    beats, verdicts = link_error_traffic(open_packet=False)
+    result = model.run_link_error(beats, verdicts, started=2, beats_sent=1,
+                                  snapshot=True, clear=clear)
+    assert result.snapshot["LOST"] == 8
+    assert result.snapshot["TRIM1"] == 2
+    assert model.read_snapshot(0x144) == 8
+    assert model.counters.lost == lost_after
+
+    model.run_link_error(packet_beats(payload(64), 11, 0), [Verdict.FULL], started=0)
+    assert model.counters.lost == lost_after + 1
+    assert model.read_snapshot("LOST") == 8
+
+
+def test_lost_counter_wraps():
+    model = EgressShaperModel(Config.from_registers(LINK_PORTS), Counters(lost=0xFFFFFFFE))
+    beats, verdicts = link_error_traffic()
+    model.run_link_error(beats, verdicts, started=2, beats_sent=1)
+    assert model.counters["LOST"] == 1
+    model.run_link_error(beats, verdicts, started=0)
+    assert model.counters["LOST"] == 6
+    assert model.snapshot()["LOST"] == 6
+
+
+def test_core_reset_clears_lost_count():
+    model = EgressShaperModel(Config.from_registers(LINK_PORTS))
+    beats, verdicts = link_error_traffic()
+    model.run_link_error(beats, verdicts, started=2, beats_sent=1)
+    model.snapshot()
+    assert model.read_snapshot("LOST") == 3
+
+    model.run_link_error(beats, verdicts, started=0)
+    model.reset_core()
+    assert model.counters["LOST"] == 0
+    assert model.counters.values == [0] * 12
+    assert model.read_snapshot(0x144) == 0
+    assert model.read_snapshot("TRIM1") == 0
+    assert model.config.snap(3) == 200
+
+    model.run_link_error(beats, verdicts, started=1)
+    assert model.snapshot()["LOST"] == 4
 
 
 # smoothed occupancy
