@@ -13,7 +13,8 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
-design = $(shell $(PYTHON) -c 'import json; design = json.load(open("design.json")); print($(1))')
+DESIGN := design.json
+design = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(DESIGN)")); print($(1))')
 RTL := $(call design," ".join(design["files"]))
 BENCH_TOP := $(call design,design["bench"]["top"])
 BENCH_FILES := $(call design," ".join(design["bench"]["files"]))
@@ -27,6 +28,10 @@ FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl $(wildcard flow/scan_s
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl $(wildcard flow/scan_stitch.tcl)
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
+# the layout that the own checks and views are made from; an engineering
+# change runs them on its own build folder with these emptied
+CHECKED_LAYOUT := repair
+CHECKED_GDS := gds
 
 .PHONY: ci-function ci-layout ci-signoff-layout views views-check clock-to-output branch-proofs unit-tests clock-picture routed-evening clock-levels \
 	hold-parts hold-correlation scan-hops clock-trade
@@ -126,7 +131,7 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v .spef _chain
 	$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_shift_$(corner).lib)
 
-views: gds
+views: $(CHECKED_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	$(call stage,views,$(LAYOUT_DIR)/5_final.odb $(ROUTED).gds $(LAYOUT_DIR)/chains.txt $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl $(LAYOUT_STEPS) flow/views.tcl,$(VIEW_FILES),\
 		{ $(VIEWS_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
@@ -202,20 +207,20 @@ CHECK_DIR := $(BUILD)/checks
 HOLD_JSON := $(CHECK_DIR)/hold_buffers.json
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-floorplan-check: repair
+floorplan-check: $(CHECKED_LAYOUT)
 	$(PYTHON) scripts/check_floorplan.py --layout-dir $(LAYOUT_DIR)
 
-clock-report: repair
+clock-report: $(CHECKED_LAYOUT)
 	CLOCK_DEF=$(ROUTED).def OUT_DIR=$(abspath $(LAYOUT_DIR)) $(OPENROAD) -exit scripts/clock_report.tcl
 
-scan-shift: repair
+scan-shift: $(CHECKED_LAYOUT)
 	$(PYTHON) scripts/scan_shift.py --netlist $(ROUTED).v --chains $(LAYOUT_DIR)/chains.txt --work $(BUILD)/scan_shift
 
-hold-check: repair
+hold-check: $(CHECKED_LAYOUT)
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/hold_buffers.py --layout-dir $(LAYOUT_DIR) --json $(HOLD_JSON)
 
-cell-mix: repair
+cell-mix: $(CHECKED_LAYOUT)
 	$(PYTHON) scripts/cell_mix.py --layout-dir $(LAYOUT_DIR) --floorplan $(LAYOUT_DIR)/1_floorplan.def
 
 # the routed layout picture that runs/ keeps, drawn from the routed DEF
@@ -267,7 +272,7 @@ hold-report:
 
 bench:
 	@mkdir -p $(BUILD)/bench
-	@$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BUILD)/bench/runs.txt
+	@$(PYTHON) -c 'import json; [print(run) for run in json.load(open("$(DESIGN)"))["bench"]["plusargs"]]' > $(BUILD)/bench/runs.txt
 	@failed=0; number=0; \
 	while read -r run; do \
 		number=$$((number + 1)); log=$(BUILD)/bench/run$$number.log; \
@@ -328,7 +333,10 @@ signoff: gds xcheck
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed lost_count"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/stamps $(BUILD)/bench $(BUILD)/equiv $(BUILD)/equiv_routed $(BUILD)/variant
+
+include eco/lost_count.mk

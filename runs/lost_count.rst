@@ -1,0 +1,69 @@
+Engineering change lost_count (release 1.3)
+===========================================
+
+The change adds ``LOST`` at 0x144, the packets lost at link errors
+(interface specification, Lost packets), to release 1.2's routed layout
+(run P29, commit 1eee137). The RTL and bench stay as released;
+``eco/lost_count.patch`` is applied to copies of both in
+``build/eco/lost_count/``. ``eco/lost_count.tcl`` adds the change's cells to
+a copy of the rebuilt ``5_final.odb``, once ``make`` has found the rebuilt
+routed DEF's SHA-256 equal to release 1.2's.
+
+Patched synthesis
+-----------------
+
+The block's own synthesis script on the patched copy, against release
+1.2's synthesis, which is run P7's (the RTL, constraints and script are
+unchanged since commit 91910ab), from ``make eco-synth``:
+
+.. code-block:: text
+
+   group                       base   changed   added  area added um2
+   kind buffer                  171       189     +18            +0.8
+   kind clock_gate             1116      1120      +4            +1.0
+   kind flop                  26524     26605     +81           +23.7
+   kind inverter              13868     13428    -440           -19.3
+   kind logic                 20602     21072    +470           +43.6
+   total                      62323     62456    +133           +49.9
+
+The change's registers are 81 flops: the waiting count (10), the lost
+counter (32), its snapshot (32) and seven event registers, which take the
+events and the snapshot one cycle late beside the arithmetic, with four
+clock gates. The other kinds move by hundreds of cells both ways because
+synthesis maps the whole design afresh; the net growth is 133 cells.
+
+Goals
+-----
+
+The change's own goals were set from the figures above before its first
+sign-off run, and are not loosened after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - Every released cell is locked while the change's cells are
+       legalized and while the repair places its cells.
+   * - ``cells_added``
+     - 688
+     - The change's logic synthesized alone from the same module by the
+       block's libraries is 412 cells (81 flops, 4 clock gates), and each
+       clock gate drives its flops through one buffer, as the counters'
+       gates do: 416. Hold cells: 115 new timing ends (81 flops and the
+       34 response registers whose next state changes), two HB cells each,
+       the ingress ends' rate in release 1.2 (1.98 a padded end), 230.
+       Buffers and sizing on the change's own nets, a tenth of its cells,
+       42. Fill is taken out and laid again, and is excepted.
+   * - ``nets_rerouted``
+     - 2,080
+     - About 420 new nets (the change's cells' outputs and scan hops) and
+       about 100 released nets that the change joins (17 register outputs,
+       34 response next-state nets, a scan hop, up to 40 buffer-tree nets
+       of the resets, scan enable and address, and up to four clock-tree
+       nets), 520 in all, each with three neighbours that the incremental
+       router may move.
