@@ -199,3 +199,106 @@ and rows S1 to S6 from the second.
      - A packet is counted and flagged as trimmed only if bytes were removed.
      - testbench run ``admission`` (trim verdicts on packets shorter than,
        equal to and longer than the snap length)
+
+Change lost_count
+-----------------
+
+The specification of change ``lost_count`` was reviewed before the patch,
+apart from its writing, on the interface specification, the change's text
+and the released RTL alone, by working cases through the RTL and by
+simulating the released RTL with a model of the planned counter beside a
+record kept for each packet (about 1,100 link errors in random runs, and
+directed runs for L3 to L5). Rows L1 to L7 give what it found; the
+specification and the patch carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - ``rst_mac_n`` is asserted asynchronously and the push pipeline takes
+       it as a synchronous reset in ``clk_core``. The planned count took the
+       first beats discarded by the reset from ``mac_rst_n`` itself, so an
+       assertion in the setup window of an edge could let the pipeline
+       flops and the count see different values: a beat subtracted twice
+       wraps the count to 1,023, and the next link error adds 1,023.
+     - medium
+     - The count takes the discarded first beats from the pipeline
+       registers alone: a first beat that was in a stage and is in neither
+       the next stage nor the egress FIFO a cycle later was discarded, and
+       is subtracted unless an error discarded it. ``mac_rst_n`` does not
+       reach the count.
+     - testbench run ``reset_mac,link_parity`` (first beats discarded by
+       ``rst_mac_n`` are not counted at a later link error). The split
+       edge itself needs a timed gate-level simulation, which was not run;
+       the fix removes the count's use of the reset.
+   * - L2
+     - The change's text counts a packet when its descriptor was written,
+       but the descriptors of packets counted in the error cycle and the
+       cycle before it never reach the descriptor FIFO, though the packets
+       were admitted and never leave.
+     - medium
+     - The specification counts a lost packet by its count alone and states
+       that those descriptors are discarded and the packets counted.
+     - testbench: ``LOST`` compared exactly with the scoreboard after every
+       run with a link error; in the review's random runs such packets
+       fell 2 to 9 times a run, all counted and none sent
+   * - L3
+     - The specification said the packet on the egress ends truncated, but
+       a fault in a packet's second link, or in the link read ahead for the
+       next head, discards that packet's first beat in the push pipeline:
+       the packet never starts and no truncated packet is sent.
+     - low
+     - The specification states that the beats between the buffer and the
+       egress FIFO are discarded, that such a packet is counted, and that
+       an error may end no packet as truncated.
+     - the review's directed run (one error, 10 admitted, 9 sent, no
+       truncated trailer, ``LOST`` 1); not in the project's testbench
+   * - L4
+     - The exact balance of packets sent plus ``LOST`` against ``ADMIT``
+       plus ``TRIM`` failed by one packet where a first beat waits on the
+       port through a ``rst_core_n`` reset, did not exclude ``rst_core_n``
+       inside the interval, and holds only modulo 2^32.
+     - low
+     - The interval starts at a ``rst_core_n`` release only with no beat on
+       the port, excludes resets of both fast domains, and the equality is
+       modulo 2^32.
+     - testbench: the balance is checked wherever it is exact, and as a
+       bound after ``rst_mac_n``; the review's directed run of the first
+       gap is not in the project's testbench
+   * - L5
+     - A link error during ``rst_apb_n`` or up to 32 ``clk_core`` cycles
+       after its release is counted in ``LOST`` but never sets
+       ``STATUS.link_error``, because the flag's synchronizer is held by the
+       core handshake reset.
+     - low
+     - The specification states it, and that software reads ``LOST`` after
+       an APB reset.
+     - the review's directed run (flag clear up to 32 cycles after the
+       release); not in the project's testbench
+   * - L6
+     - The cycle of the outcome table was not named, and a snapshot one
+       cycle earlier gives another answer. One row described a first beat
+       entering the egress FIFO in that cycle, which the RTL cannot do.
+     - low
+     - The specification names the error cycle, drops the row and states
+       the snapshot of the cycle before.
+     - testbench runs ``apb,link_snapshot_clear`` and
+       ``reset_apb,link_snapshot,lost_resets`` aim a snapshot with and
+       without clear at the error cycle
+   * - L7
+     - The plan did not give the enables of the new registers' clock gates.
+       A waiting count whose gate missed the error, the reset or a
+       discarded first beat would keep a stale value.
+     - low
+     - The waiting count's gate opens on a count, a first beat entering the
+       egress FIFO, a discarded first beat, the error and ``!core_rst_n``;
+       the lost counter's on the error, a clear and ``!core_rst_n``;
+       ``LOST``'s on a snapshot and ``!core_rst_n``.
+     - testbench run ``reset_apb,link_snapshot,lost_resets``
+       (``rst_core_n`` clears, ``rst_mac_n`` and ``rst_apb_n`` keep)

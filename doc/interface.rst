@@ -427,37 +427,42 @@ Lost packets (change ``lost_count``)
 
 A packet *starts on the egress* when its first beat leaves the buffer for
 the egress FIFO. From there it is sent on the egress port, whole, trimmed or
-truncated, unless a ``rst_core_n`` or ``rst_mac_n`` reset ends it first. The
-admission writes a packet's descriptor in the cycle in which it counts the
-packet, so a packet counted as admitted or trimmed has its descriptor
-written.
+truncated, unless a ``rst_core_n`` or ``rst_mac_n`` reset ends it first.
+The *error cycle* of a link error is the ``clk_core`` cycle after the one in
+which the bad link is read, and the buffer's initialisation starts in the
+cycle after the error cycle.
 
 A packet is lost at a link error, and counted once in the lost counter, when
-it was counted as admitted or trimmed and had not started on the egress when
-the error re-initialised the buffer. The packet on the egress, which ends
-truncated, and every packet that started before it have started, and are not
-counted. The packet open at the ingress is counted as dropped, and neither it
-nor any other dropped packet counts as lost.
+it was counted as admitted or trimmed and had not started on the egress in
+the error cycle. Its descriptor may still be on its way to the descriptor
+FIFO: the admission publishes a descriptor in the cycle in which it counts
+the packet, the FIFO takes it a cycle later, and the descriptors of packets
+counted in the error cycle and the cycle before it are discarded by the
+initialisation. Those packets are lost and counted like the others. Every
+packet that started before the error cycle is sent, and the one that was
+being read ends truncated. The beats between the buffer and the egress FIFO
+are discarded in the error cycle, so a packet whose first beat is among them
+has not started and is counted, and an error may then end no packet as
+truncated. The packet open at the ingress is counted as dropped, as is each
+packet whose last beat had arrived but that was not yet counted (a count
+comes within 6 ``clk_core`` cycles of the last beat), and no dropped packet
+counts as lost.
 
 The block keeps the number of *waiting* packets: those counted as admitted or
 trimmed and not yet started, less those whose first beat a ``rst_mac_n``
 reset discarded before it left the buffer (they are lost to the reset, not
-to a link error, and are not counted). In the ``clk_core`` cycle that a link
-error re-initialises the buffer, the lost counter adds the waiting packets of
-that cycle, and the number of waiting packets restarts from 0. These events
-of that same cycle have these outcomes:
+to a link error, and are not counted). In the error cycle the lost counter
+adds the waiting packets of that cycle, and the number of waiting packets
+restarts from 0. Events in the error cycle have these outcomes:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Event in the cycle of the error
+   * - Event in the error cycle
      - Outcome
    * - A packet is counted as admitted or trimmed
-     - It is waiting, and counted as lost: its descriptor is discarded by
-       the re-initialisation.
-   * - A packet's first beat leaves the buffer for the egress FIFO
-     - It has started, and is not counted as lost.
+     - It is waiting, and counted as lost.
    * - A first beat between the buffer and the egress FIFO is discarded by
        the error, or by a ``rst_mac_n`` reset in the same cycle
      - The packet has not started, and is counted as lost.
@@ -467,8 +472,12 @@ of that same cycle have these outcomes:
      - ``LOST`` at the snapshot includes the packets of this error, and the
        lost counter then restarts from 0, so none is lost or counted twice.
 
-A second link error cannot come before the re-initialisation of the first
-has ended: the read engine follows no link while the buffer is being
+No first beat enters the egress FIFO in an error cycle, and one that entered
+before it has started. A snapshot in the cycle before the error cycle leaves
+the error's packets to the next snapshot.
+
+A second link error cannot come before the initialisation of the first has
+ended: the read engine follows no link while the buffer is being
 initialised. The number of waiting packets is then 0 or counts only packets
 admitted since, and each error adds its own.
 
@@ -476,18 +485,23 @@ The lost counter is 32 bits wide and wraps like the packet counters. It and
 ``LOST`` are cleared by ``rst_core_n``, and the lost counter by a snapshot
 with ``clear``. The number of waiting packets is cleared by ``rst_core_n`` and
 by a link error, and never by a snapshot. ``rst_mac_n`` and ``rst_apb_n`` do
-not change the lost counter or ``LOST``.
+not change the lost counter or ``LOST``. ``STATUS.link_error`` reaches the APB
+domain through the core handshake, which is held for 32 ``clk_core`` cycles
+after ``rst_apb_n`` is released, so a link error during ``rst_apb_n`` or in
+that hold is counted in ``LOST`` but may leave the flag clear. After an APB
+reset, software must read ``LOST`` rather than rely on the flag.
 
-Over an interval that starts at the release of ``rst_core_n``, or at a
-snapshot with ``clear`` taken while no counted packet is waiting, on its way
-from the buffer or on the egress, and that ends at a snapshot taken with the
-ingress idle and the egress drained, with no ``rst_mac_n`` reset in between,
-the packets sent on the egress port (whole, trimmed or truncated, each one
+Over an interval that starts at the release of ``rst_core_n`` with no beat
+of an earlier packet on the egress port, or at a snapshot with ``clear``
+taken while no counted packet is waiting, on its way from the buffer or on
+the egress, and that ends at a snapshot taken with the ingress idle and the
+egress drained, with no ``rst_core_n`` or ``rst_mac_n`` reset in between, the
+packets sent on the egress port (whole, trimmed or truncated, each one
 ``out_sop``) plus ``LOST`` equal the sum of ``ADMIT`` and ``TRIM`` over the
-four classes. A ``rst_mac_n`` reset loses the packets in the egress and the
-packets whose first beat it discards, none of which ``LOST`` counts, so over
-an interval with such a reset the sum of ``ADMIT`` and ``TRIM`` is at least
-the packets sent plus ``LOST``.
+four classes, modulo 2^32. A ``rst_mac_n`` reset loses the packets in the
+egress and the packets whose first beat it discards, none of which ``LOST``
+counts, so over an interval with such a reset the sum of ``ADMIT`` and
+``TRIM`` is at least the packets sent plus ``LOST``.
 
 Shared resources
 ----------------
