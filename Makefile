@@ -316,6 +316,7 @@ ci-function:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory unit-tests
 	$(MAKE) --no-print-directory branch-proofs
+	$(MAKE) --no-print-directory eco-ci-function
 
 ci-layout: repair
 	$(MAKE) --no-print-directory -O -j 8 floorplan-check scan-shift cell-mix check-scripts ci-signoff-layout equiv-routed

@@ -12,7 +12,7 @@ ECO_CELLS_DIR := $(ECO_DIR)/cells
 # routed DEF of release 1.2, run P29
 RELEASED_DEF_SHA256 := 8a2d7fa9c4173f1237d69f19be8c49f383e979aef0643d5b96a7ef8513dfd74e
 
-.PHONY: eco-patch eco-synth eco-cells eco-start eco-layout eco-equiv eco-checks eco-bench eco-signoff
+.PHONY: eco-patch eco-synth eco-cells eco-start eco-layout eco-equiv eco-checks eco-bench eco-signoff eco-ci-function eco-picture
 
 eco-patch:
 	$(call stage,eco_patch,$(RTL) $(BENCH_FILES) eco/lost_count.patch,$(ECO_RTL) $(ECO_BENCH),\
@@ -67,6 +67,10 @@ eco-layout: eco-start eco-cells
 eco-equiv: eco-layout eco-synth
 	$(call equivalence,$(ECO_DIR)/equiv,$(ECO_ROUTED).v,$(ECO_RTL),$(ECO_DIR)/synth/stages)
 
+# CI: the patch applied, and the change's function checks on the patched copy
+eco-ci-function: eco-patch
+	$(SIGNOFF) run $(ECO_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/signoff/ci_lost_count
+
 # the patched bench, every run of the change's design description
 eco-bench: eco-patch
 	$(MAKE) --no-print-directory bench BUILD=$(ECO_DIR) DESIGN=eco/lost_count_design.json
@@ -88,3 +92,10 @@ eco-checks: eco-layout eco-synth
 
 eco-signoff: eco-checks
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+
+# the routed layout with the change's cells marked, for runs/
+eco-picture: eco-layout
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO_ROUTED)).def IMAGE=$(abspath $(ECO_DIR))/routed.png \
+		OUT_DIR=$(abspath $(ECO_LAYOUT_DIR)) $(OPENROAD) -exit flow/picture.tcl
+	klayout -z -nc -rx -rd source=$(ECO_ROUTED)_full.png -rd changed=$(ECO_ROUTED).def -rd released=$(ROUTED).def \
+		-rd target=runs/$(TOP)_lost_count.png -rd width=900 -r eco/lost_count_picture.py

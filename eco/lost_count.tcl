@@ -132,7 +132,6 @@ foreach {port base} $response_registers {
 set trees [dict create]
 foreach {port inst} {
   core_rst_n      u_core_reset_sync.u_bypass
-  mac_rst_n       u_mac_reset_sync.u_bypass
   core_rst_seen_n u_core_reset_capture.u_bypass
 } {
   dict set trees $port [buffered_nets [pin_net [$block findInst $inst] Y]]
@@ -418,7 +417,10 @@ puts "scan: [llength $order] flops into chain $chain ahead of [$far getName], [l
 # drives one SLVT buffer, and the buffer the flops. It hangs on the clk_core
 # tree net, clear of the SRAM clock pins, whose driver's arrival plus the
 # gate's and buffer's delay puts its flops nearest the clk_core mean, with a
-# little weight on distance. The buffer is sized up until its output edge is
+# little weight on distance. Only nets that drive tree buffers alone are
+# taken, one gate a net: a leaf net of release 1.2's tree that took all four
+# gates came out 6 ps later at SS, and the 32 registers of another gate on
+# it left the register window. The buffer is sized up until its output edge is
 # as sharp as the tree's, and the flops must land inside the register window
 # at SS and FF, tighter than the specification's so that they stay between
 # the tree's earliest and latest registers.
@@ -467,7 +469,13 @@ foreach entry $clock_nets {
       }
     }
   }
-  if {$macro_load} {
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 0
+    }
+  }
+  if {$macro_load || !$trunk} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -522,6 +530,7 @@ proc hang_gate {gate net} {
   }
 }
 
+set hosts [dict create]
 foreach gate $clock_gates {
   lassign [inst_xy $gate] x y
   set tried {}
@@ -534,7 +543,7 @@ foreach gate $clock_gates {
       lassign $entry net arrival net_x net_y
       set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
       set cost [expr {abs($arrival + $gate_delay - [dict get $core_mean ss]) + 0.05 * $distance}]
-      if {$distance < 80.0 && [$net getName] ni $tried && $cost < $choice_cost} {
+      if {$distance < 80.0 && [$net getName] ni $tried && ![dict exists $hosts [$net getName]] && $cost < $choice_cost} {
         set choice $entry
         set choice_cost $cost
       }
@@ -556,6 +565,7 @@ foreach gate $clock_gates {
   if {$hung eq ""} {
     error "no clk_core tree net within reach puts [$gate getName]'s flops inside the register window"
   }
+  dict set hosts [$hung getName] $gate
 }
 
 # gates that grew are placed legally again

@@ -6,7 +6,6 @@ module es_lost_count_eco (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        core_rst_n,
-  input  logic        mac_rst_n,
   input  logic        core_rst_seen_n,
 
   input  logic        count_valid_n,
@@ -37,17 +36,12 @@ module es_lost_count_eco (
 );
 
   logic        link_error;
-  logic [1:0]  first_beats_reset;
   logic [31:0] snap_lost;
   logic        hit_lost;
   logic        lost_read;
   logic        snapshot_busy;
 
-  // as the read engine gives it in the patched design
   assign link_error = !link_error_n;
-  assign first_beats_reset = (mac_rst_n || link_error) ? 2'd0
-                           : 2'(!issue_push_n && !issue_sop_n) + 2'(!sram_push_n && !sram_sop_n)
-                             + 2'(!slice_push_n && !slice_sop_n);
 
   es_lost_count u_lost_count (
     .clk                (clk),
@@ -56,7 +50,7 @@ module es_lost_count_eco (
     .counted            (!count_valid_n && !(!count_kind_n[1] && count_kind_n[0])),
     .link_error         (link_error),
     .first_beat_started (!ef_push_n && !egress_sop_n),
-    .first_beats_reset  (first_beats_reset),
+    .first_beats        ({!slice_push_n && !slice_sop_n, !sram_push_n && !sram_sop_n, !issue_push_n && !issue_sop_n}),
     .snap_take          (!snap_take_n),
     .snap_clear         (!snap_clear_n),
     .snap_lost          (snap_lost)

@@ -50,20 +50,20 @@ sign-off run, and are not loosened after it.
      - Every released cell is locked while the change's cells are
        legalized and while the repair places its cells.
    * - ``cells_added``
-     - 688
+     - 734
      - The change's logic synthesized alone from the same module by the
-       block's libraries is 412 cells (81 flops, 4 clock gates), and each
+       block's libraries is 445 cells (86 flops, 4 clock gates), and each
        clock gate drives its flops through one buffer, as the counters'
-       gates do: 416. Hold cells: 115 new timing ends (81 flops and the
+       gates do: 449. Hold cells: 120 new timing ends (86 flops and the
        34 response registers whose next state changes), two HB cells each,
-       the ingress ends' rate in release 1.2 (1.98 a padded end), 230.
+       the ingress ends' rate in release 1.2 (1.98 a padded end), 240.
        Buffers and sizing on the change's own nets, a tenth of its cells,
-       42. Fill is taken out and laid again, and is excepted.
+       45. Fill is taken out and laid again, and is excepted.
    * - ``nets_rerouted``
-     - 2,080
-     - About 420 new nets (the change's cells' outputs and scan hops) and
+     - 2,200
+     - About 450 new nets (the change's cells' outputs and scan hops) and
        about 100 released nets that the change joins (17 register outputs,
        34 response next-state nets, a scan hop, up to 40 buffer-tree nets
        of the resets, scan enable and address, and up to four clock-tree
-       nets), 520 in all, each with three neighbours that the incremental
+       nets), 550 in all, each with three neighbours that the incremental
        router may move.

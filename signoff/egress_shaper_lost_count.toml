@@ -24,11 +24,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 688
+max = 734
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2080
+max = 2200
 
 # the lost-packet snapshot, read from pclk like the other snapshot registers
 [[crossing]]
