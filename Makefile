@@ -327,14 +327,19 @@ ci-signoff-layout: repair
 
 # Every own check runs even when one before it fails, and so does sign-off;
 # the target fails if any of them did. SIGNOFF_ARGS=--record writes the record.
+# The lost_count change is built and checked beside the block's checks and
+# sign-off, and its own sign-off runs after the block's.
 OWN_CHECKS := floorplan-check clock-report scan-shift hold-check cell-mix check-scripts equiv-routed views-check
 signoff: gds xcheck
 	@failed=""; \
+	$(MAKE) --no-print-directory eco-checks > $(BUILD)/eco_checks.log 2>&1 & eco_checks=$$!; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed lost_count"; \
+	wait $$eco_checks || failed="$$failed lost_count_checks"; \
+	cat $(BUILD)/eco_checks.log; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed lost_count_signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:

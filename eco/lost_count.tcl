@@ -91,7 +91,7 @@ proc buffered_nets {net} {
 set fixed_nets [dict create]
 set anchors [dict create]
 set output_pins [dict create]
-foreach {port base} {
+set register_outputs {
   count_valid_n       u_front.u_admission.count_valid
   count_kind_n[0]     u_front.u_admission.count_kind[0]
   count_kind_n[1]     u_front.u_admission.count_kind[1]
@@ -109,7 +109,8 @@ foreach {port base} {
   core_ready_n        u_apb_regs.core_ready
   request_toggle_n    u_snapshot_sync.request_toggle
   acknowledge_sync_n  u_snapshot_sync.u_acknowledge_sync.sync_stage2
-} {
+}
+foreach {port base} $register_outputs {
   set inst [register $base]
   dict set fixed_nets $port [pin_net $inst QN]
   dict set anchors $port [inst_xy $inst]
@@ -226,6 +227,26 @@ foreach inst $eco_insts {
   $inst setPlacementStatus PLACED
 }
 
+# Each released register that the change reads drives it through a buffer
+# of its own beside the register, so that the released net takes one pin
+# and no long wire. Without them the change's wires slowed the read
+# engine's registers, and a released path to a clock-gate enable missed
+# setup by 29 ps, which the repair could not mend with the released cells
+# held at their size.
+set taps {}
+foreach {port base} $register_outputs {
+  set register [register $base]
+  set tap [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] lost_count_tap_[string map {[ _ ] {}} $port]]
+  set net [odb::dbNet_create $block [$tap getName]_net]
+  [$tap findITerm A] connect [dict get $fixed_nets $port]
+  [$tap findITerm Y] connect $net
+  dict set fixed_nets $port $net
+  lassign [$register getLocation] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  lappend taps $tap
+}
+
 proc lock_released {} {
   foreach inst [$::block getInsts] {
     if {[dict exists $::released [$inst getName]]} {
@@ -244,11 +265,11 @@ proc unlock_released {} {
 
 # Each new cell keeps two free sites on either side while it is legalized,
 # so that the change's pins do not crowd the routed wires around them.
-set_placement_padding -instances [get_cells [lmap inst $eco_insts {bare [$inst getName]}]] -left 2 -right 2
+set_placement_padding -instances [get_cells [lmap inst [concat $eco_insts $taps] {bare [$inst getName]}]] -left 2 -right 2
 lock_released
 detailed_placement
 unlock_released
-set_placement_padding -instances [get_cells [lmap inst $eco_insts {bare [$inst getName]}]] -left 0 -right 0
+set_placement_padding -instances [get_cells [lmap inst [concat $eco_insts $taps] {bare [$inst getName]}]] -left 0 -right 0
 set moved 0
 foreach inst $eco_insts {
   lassign [dict get $places $inst] x y

@@ -19,18 +19,19 @@ unchanged since commit 91910ab), from ``make eco-synth``:
 .. code-block:: text
 
    group                       base   changed   added  area added um2
-   kind buffer                  171       189     +18            +0.8
+   kind buffer                  171       188     +17            +1.7
    kind clock_gate             1116      1120      +4            +1.0
-   kind flop                  26524     26605     +81           +23.7
-   kind inverter              13868     13428    -440           -19.3
-   kind logic                 20602     21072    +470           +43.6
-   total                      62323     62456    +133           +49.9
+   kind flop                  26524     26610     +86           +25.2
+   kind inverter              13868     13237    -631           -27.3
+   kind logic                 20602     21431    +829           +71.0
+   total                      62323     62628    +305           +71.7
 
-The change's registers are 81 flops: the waiting count (10), the lost
-counter (32), its snapshot (32) and seven event registers, which take the
-events and the snapshot one cycle late beside the arithmetic, with four
-clock gates. The other kinds move by hundreds of cells both ways because
-synthesis maps the whole design afresh; the net growth is 133 cells.
+The change's registers are 86 flops: the waiting count (10), the lost
+counter (32), its snapshot (32) and twelve event registers, which take the
+events, the first beats in the push stages and the snapshot one and two
+cycles late beside the arithmetic, with four clock gates. The other kinds
+move by hundreds of cells both ways because synthesis maps the whole design
+afresh; the net growth is 305 cells.
 
 Goals
 -----
