@@ -306,7 +306,9 @@ equiv-routed: repair equiv
 
 # CI runs the function checks beside the flow, the early check once the
 # design is placed, and the checks of the routed layout beside each other,
-# each at a pinned count of cores.
+# each at a pinned count of cores. The routing check, 34 minutes in release
+# 1.2's release run, is left to the whole sign-off, so that CI stays within
+# 30 minutes.
 ci: tools-check
 	$(MAKE) --no-print-directory -O -j 3 ci-function early ci-layout
 
@@ -322,7 +324,7 @@ ci-layout: repair
 	$(MAKE) --no-print-directory -O -j 8 floorplan-check scan-shift cell-mix check-scripts ci-signoff-layout equiv-routed
 
 ci-signoff-layout: repair
-	$(SIGNOFF) run $(CONFIG) -j 6 --only placement,macros,grid,crossings,routing,slack,equiv,rtl -D layout=$(ROUTED) \
+	$(SIGNOFF) run $(CONFIG) -j 6 --only placement,macros,grid,crossings,slack,equiv,rtl -D layout=$(ROUTED) \
 		--out $(BUILD)/signoff/ci_layout
 
 # Every own check runs even when one before it fails, and so does sign-off;

@@ -40,10 +40,7 @@ eco-cells: eco-patch
 # The change starts only from release 1.2's routed layout. The released
 # floorplan and placement go with it, for the checks that read them.
 eco-start: repair
-	@sum=$$(sha256sum $(ROUTED).def | cut -c1-64); \
-	if [ "$$sum" != "$(RELEASED_DEF_SHA256)" ]; then \
-		echo "eco: the rebuilt routed DEF ($$sum) is not release 1.2's ($(RELEASED_DEF_SHA256))"; exit 1; fi; \
-	echo "eco: the rebuilt routed DEF is release 1.2's"
+	bash scripts/check_sha256.sh $(ROUTED).def $(RELEASED_DEF_SHA256) "release 1.2's"
 	@mkdir -p $(ECO_LAYOUT_DIR)
 	cp $(LAYOUT_DIR)/5_final.odb $(ECO_LAYOUT_DIR)/5_released.odb
 	cp $(LAYOUT_DIR)/chains.txt $(ECO_LAYOUT_DIR)/released_chains.txt
@@ -88,6 +85,7 @@ eco-checks: eco-layout eco-synth
 	$(PYTHON) scripts/check_lef_pins.py --lef $(ECO_DIR)/views/$(TOP).lef --def $(ROUTED).def \
 		|| failed="$$failed released_pins"; \
 	$(MAKE) --no-print-directory eco-equiv || failed="$$failed equiv"; \
+	PYTHON=$(PYTHON) bash tests/own_checks/eco.sh $(ROUTED).def $(ECO_DIR) || failed="$$failed bad_inputs"; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi
 
 eco-signoff: eco-checks

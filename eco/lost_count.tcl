@@ -435,7 +435,11 @@ puts "scan: [llength $order] flops into chain $chain ahead of [$far getName], [l
 
 # clock gates
 # Each gate is built as the counters' own gates are: an ICGx2 whose output
-# drives one SLVT buffer, and the buffer the flops. It hangs on the clk_core
+# drives one SLVT buffer, and the buffer the flops. It takes its clock from
+# a tap buffer beside the driver of its host net, so that the host net takes
+# one pin and no wire: a host net that drove the gate's own wire moved the
+# registers below it 3 ps later at SS, and 23 of them, 1.8 ps inside the
+# register window in release 1.2, left it. The gate hangs on the clk_core
 # tree net, clear of the SRAM clock pins, whose driver's arrival plus the
 # gate's and buffer's delay puts its flops nearest the clk_core mean, with a
 # little weight on distance. Only nets that drive tree buffers alone are
@@ -448,6 +452,7 @@ puts "scan: [llength $order] flops into chain $chain ahead of [$far getName], [l
 set clock_root [pin_net [$block findInst u_clk_core_mux.u_mux] Y]
 set clock_nets [buffered_nets $clock_root]
 set gate_buffers [dict create]
+set gate_taps [dict create]
 foreach gate $clock_gates {
   $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
   set output [$gate findITerm GCLK]
@@ -462,6 +467,13 @@ foreach gate $clock_gates {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   dict set gate_buffers $gate $buffer
+  set tap [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] "[$gate getName]_tap"]
+  set net [odb::dbNet_create $block "[$gated getName]_tap"]
+  [$tap findITerm Y] connect $net
+  [$gate findITerm CLK] connect $net
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  dict set gate_taps $gate $tap
 }
 global_route -end_incremental
 global_route -start_incremental
@@ -535,11 +547,18 @@ proc gate_offsets {gate} {
 
 proc hang_gate {gate net} {
   global_route -start_incremental
-  set input [$gate findITerm CLK]
+  set tap [dict get $::gate_taps $gate]
+  set input [$tap findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
   $input connect $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      $tap setLocation $x $y
+    }
+  }
   global_route -end_incremental
   estimate_parasitics -global_routing
   set buffer [dict get $::gate_buffers $gate]
@@ -556,7 +575,7 @@ foreach gate $clock_gates {
   lassign [inst_xy $gate] x y
   set tried {}
   set hung ""
-  set gate_delay 60.0
+  set gate_delay 80.0
   for {set try 0} {$try < 8 && $hung eq ""} {incr try} {
     set choice ""
     set choice_cost 1e9
