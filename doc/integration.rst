@@ -825,13 +825,13 @@ flavour, and the repair stage added 418 hold buffers in one round, and left
 setup at +31.7 ps and hold at +4.1 ps on its own extraction.
 
 A later change, functional or metal-only, is made as an engineering change on
-the frozen design. No change is open now. The RTL, the testbench and the
-flow scripts of the released layout stay as they are, so that ``make``
-rebuilds the same database. CI rebuilt run P8's routed DEF with the same
-SHA-256 from an empty build folder. The SHA-256 of P23's routed DEF is
-``3c304b278b731092e39f1c246379ef17e5e7ca81cca7830b5a0d19b5891c58d7``. A
-change starts only after the rebuilt DEF has been compared with the released
-one. Ports, pins, pin order and outline stay frozen, so the chip's floorplan
+the frozen design. Change ``lost_count`` (below) is the first, and makes
+release 1.3. The RTL, the testbench and the flow scripts of the released
+layout stay as they are, so that ``make`` rebuilds the same database. CI
+rebuilt run P8's routed DEF with the same SHA-256 from an empty build
+folder. The SHA-256 of release 1.2's routed DEF (run P29) is
+``8a2d7fa9c4173f1237d69f19be8c49f383e979aef0643d5b96a7ef8513dfd74e``, and
+``make`` starts a change only after the rebuilt DEF has the same. Ports, pins, pin order and outline stay frozen, so the chip's floorplan
 and the LEF abstract keep their shape through any change.
 
 A change named NAME consists of these files:
@@ -866,7 +866,7 @@ DEF and GDS. A metal-only change keeps the block's synthesized netlist and
 design description. For a functional change the files name the synthesized
 netlist of the patched copy, so that the equivalence check compares the
 layout with it, and the configuration names a design description of its own
-(``designs/egress_shaper_NAME.json``) that lists the patched copy's RTL and
+(``eco/NAME_design.json``) that lists the patched copy's RTL and
 testbench, so that the RTL comparison and the testbench runs use them. Its
 ``[frozen]`` table has these keys:
 
@@ -895,37 +895,75 @@ counts of cells added, removed and moved that the frozen check reports, and
 any figure that the change was made to improve. Open items of a change stand
 in ``signoff/pending`` under its own name.
 
-No tool computes a functional patch. The patched RTL is synthesized, the
-fan-in cones of the changed registers are copied into the database, and
-gates left without a load are removed. Registers keep their names between
-the two netlists, while gates and nets do not. The layout of run P23 holds no
-spare cells, so a metal-only change can only reconnect cells that are
-already placed.
+No tool computes a functional patch. The patched copy is synthesized whole,
+for the equivalence checks, but its netlist is not copied into the
+database: synthesis maps the whole design afresh, and the copy of run P7's
+RTL with ``lost_count`` differs from P7's netlist in hundreds of cells far
+from the change. The change's logic is written instead as a module whose
+ports are nets that the database already has (``eco/NAME_eco.sv``): the
+outputs of the registers it reads, the next state of the registers whose
+function changes, and the buffer trees of resets, scan enable and port
+inputs. That module is synthesized alone with the block's libraries
+(``make eco-cells``), and its cells are added. No released gate is removed,
+since the frozen placement counts a removed cell as moved, so a register
+whose next state changes takes new logic in front of its D pin that reads
+the released next state. The equivalence checks then prove the layout
+against the patched RTL. Release 1.2's layout holds no spare cells, so a
+metal-only change can only reconnect cells that are already placed.
 
 The script goes through these steps on its copy of the routed database:
 
-#. Open the database in both modes at SS and FF, and read the parasitics
-   that the last sign-off run extracted, one file for each corner.
-#. For a functional change, remove the fill cells. Start an incremental
-   global route.
-#. Make the edits, or run timing repair with the hold cells freed.
-#. After a functional edit, legalize with every unchanged cell locked, so
-   that only new and resized cells move, then unlock them.
-#. Delete the wires of each net whose pins changed or moved, end the
-   incremental global route and route in detail. Where the router finds a
-   pin without access on a net that was not touched, delete that net's wires
-   too and route again. ASAP7 has no antenna rules, so no antenna repair
-   follows.
-#. Place the fill again where it was removed, connect the supplies, check
-   the placement, and write the database, the DEF and the netlist before
-   extraction, which drops the router's patches.
-#. Extract, write the SPEF and report setup and hold in both modes.
+#. Open the database in both modes at SS and FF. Remove the fill cells,
+   and note every released cell.
+#. Create the change's cells, each flop as its scan twin, with the
+   change's registers named as the patched synthesis names them. Start each
+   cell at the mean place of the registers it reads or feeds and of its
+   neighbours in the change, and legalize with every released cell locked
+   and two free sites kept beside each new cell.
+#. Connect the cells to the released nets. Each released register that the
+   change reads drives it through a buffer of its own beside the register,
+   so that no released path takes the change's wires. A pin on a buffer
+   tree takes the nearest net of the tree, at most a few new loads a net.
+#. Put the new flops into the ``clk_core`` scan chain whose hop lies
+   nearest them, if the chain stays within 1,500 flops, ordered from the
+   hop's near end, and write the chain list.
+#. Build each clock gate as the released register banks' gates are built
+   (an ICGx2 and one SLVT buffer to the flops), and hang it, through a tap
+   buffer beside the host net's driver, on the ``clk_core`` trunk net that
+   puts its flops nearest the ``clk_core`` mean on global routes, one gate
+   a net and clear of the SRAM clock pins. Size the buffer for a sharp
+   edge.
+#. Route in detail, extract, and repair setup, hold and limits on the
+   extracted wires with the flow's margins, with the HB cells alone, the
+   released cells locked and kept at their size, and no cell moves or
+   clock-tree changes by the repair.
+#. Place the fill again, connect the supplies, check the placement, and
+   write the database, the DEF and the netlist before extraction, which
+   drops the router's patches. Extract, write the SPEF and report setup and
+   hold in both modes.
 
-Make then merges the GDS and runs the project's own checks and the change's
-sign-off configuration, and ``make views`` and ``make views-check`` build
-and check the views from the change's database. Because hold at FF in
-shift has only 4.8 ps of margin, every change is closed with hold at all
-three corners in both modes before the views go to the chip.
+Make then merges the GDS and runs the project's own checks on the change's
+build folder (``make eco-checks``): the floorplan check, the clock report,
+the scan-shift simulation, the hold-fix check, the cell mix, the views and
+the views check, the four-state check on the patched RTL, the abstract's
+pins against release 1.2's routed DEF, and the equivalence of the change's
+netlist with the patched RTL. ``make eco-signoff`` then runs the change's
+sign-off configuration. The hand-off views of a release with a change are
+those built from the change's database, in ``build/eco/NAME/views/``.
+
+Change lost_count
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2's layout with change ``lost_count``, which adds
+``LOST`` at 0x144 (interface specification, Lost packets). Its files are
+``eco/lost_count.patch`` (RTL and testbench), ``eco/lost_count_eco.sv``
+(its logic at the database's nets), ``eco/lost_count.tcl``,
+``eco/lost_count.mk``, ``eco/lost_count_design.json`` and
+``signoff/egress_shaper_lost_count.toml``. The new registers sit in
+``u_front.u_counters.u_lost_count`` and are read from ``pclk`` through the
+snapshot handshake, as the other snapshot registers are. Ports, pins and
+the abstract are those of release 1.2. The run record "Engineering change
+lost_count (release 1.3)" gives its runs and figures.
 
 What was run and what was not
 -----------------------------

@@ -68,3 +68,33 @@ sign-off run, and are not loosened after it.
        of the resets, scan enable and address, and up to four clock-tree
        nets), 550 in all, each with three neighbours that the incremental
        router may move.
+
+Layout trials
+-------------
+
+Four trials of ``eco/lost_count.tcl`` on the rebuilt release 1.2 database,
+each judged on the flow's extraction and, for the clock, by the clock
+report, led to the script as committed.
+
+- The change's logic, synthesized first for the clk_core period alone with
+  the arithmetic fed straight from the admission, the read engine and the
+  snapshot synchronizer, missed setup by 235 ps once spread between those
+  units (a 17-level path from ``slice_push``, 850 ps from the register's
+  output to the waiting count). The events are now registered beside the
+  arithmetic and the logic is synthesized for a 564 ps clock. The routed
+  repair then closed setup at +30.4 ps.
+- All four clock gates hung on one leaf net of the ``clk_core`` tree, whose
+  other registers came out 6 ps later at SS; 32 of them left the register
+  window (+28.8 ps against the window's +25) and the skew rose to 60.9 ps.
+  Gates now hang one to a net, on nets that drive tree buffers alone.
+- With the logic registered, the change's wires loaded the read engine's
+  registers, and a released path to a clock-gate enable missed setup by
+  28.7 ps, which the repair could not mend with the released cells held at
+  their size. Each released register that the change reads now drives it
+  through a buffer of its own beside the register, and setup closed at
+  +21.1 ps on the flow's extraction.
+- On trunk nets the gates' own wires still moved 23 registers below them
+  3 ps later at SS, out of the window by 0.7 ps. Each gate now takes its
+  clock from a tap buffer beside its host net's driver. The clock report
+  then passed at SS, TT and FF, with the clk_core skew at 55.9 ps at SS
+  against release 1.2's 57.0, and setup closed at +20.9 ps.
