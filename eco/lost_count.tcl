@@ -412,8 +412,7 @@ set far_input [$far findITerm SI]
 set scan_net [$far_input getNet]
 foreach inst $order {
   [$inst findITerm SI] connect $scan_net
-  set scan_net [change_net scan_[string map {. _ \\ {} [ _ ] {}} [$inst getName]]]
-  [$inst findITerm QN] connect $scan_net
+  set scan_net [pin_net $inst QN]
 }
 $far_input disconnect
 $far_input connect $scan_net
@@ -432,6 +431,29 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $chain_out
 puts "scan: [llength $order] flops into chain $chain ahead of [$far getName], [llength [dict get $chains $chain]] flops"
+
+# every input of the change's cells and taps has one driver
+foreach inst [concat $eco_insts $taps] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set drivers 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        incr drivers
+      }
+    }
+    foreach port [[$iterm getNet] getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        incr drivers
+      }
+    }
+    if {$drivers != 1} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is on [[$iterm getNet] getName] with $drivers drivers"
+    }
+  }
+}
 
 # clock gates
 # Each gate is built as the counters' own gates are: an ICGx2 whose output
