@@ -921,8 +921,9 @@ The script goes through these steps on its copy of the routed database:
    neighbours in the change, and legalize with every released cell locked
    and two free sites kept beside each new cell.
 #. Connect the cells to the released nets. Each released register that the
-   change reads drives it through a buffer of its own beside the register,
-   so that no released path takes the change's wires. A pin on a buffer
+   change reads, and each reset synchronizer output, drives it through a
+   buffer of its own beside the driver, so that no released path takes the
+   change's wires. A pin on a buffer
    tree takes the nearest net of the tree, at most a few new loads a net.
 #. Put the new flops into the ``clk_core`` scan chain whose hop lies
    nearest them, if the chain stays within 1,500 flops, ordered from the

@@ -213,7 +213,7 @@ diff -ruN a/rtl/es_front.sv b/rtl/es_front.sv
 diff -ruN a/rtl/es_lost_count.sv b/rtl/es_lost_count.sv
 --- a/rtl/es_lost_count.sv
 +++ b/rtl/es_lost_count.sv
-@@ -0,0 +1,153 @@
+@@ -0,0 +1,161 @@
 +module es_lost_count (
 +  input  logic        clk,
 +  input  logic        core_rst_n,
@@ -231,10 +231,12 @@ diff -ruN a/rtl/es_lost_count.sv b/rtl/es_lost_count.sv
 +
 +  // Waiting packets were counted as admitted or trimmed and have not started
 +  // on the egress. A link error adds those of its own cycle to the lost count.
-+  // The events and the snapshot are taken one cycle late, from registers
-+  // beside the arithmetic, since the units that give them lie far apart. No
-+  // event can follow an error in the next cycle, and a snapshot reaches pclk
-+  // through a synchronizer, so the late cycle is not seen at the registers.
++  // The events are taken one cycle late, from registers beside the
++  // arithmetic, since the units that give them lie far apart, and the error
++  // and the snapshot two cycles late, so that the addition reads registers
++  // alone. No event can follow an error in the next cycle, and a snapshot
++  // reaches pclk through a synchronizer, so the late cycles are not seen at
++  // the registers.
 +  logic        event_load;
 +  logic        event_clk;
 +  logic        counted_late;
@@ -244,7 +246,9 @@ diff -ruN a/rtl/es_lost_count.sv b/rtl/es_lost_count.sv
 +  logic        error_late;
 +  logic        error_earlier;
 +  logic        take_late;
++  logic        take_earlier;
 +  logic        clear_late;
++  logic        clear_earlier;
 +  logic [1:0]  flushed;
 +  logic [9:0]  waiting;
 +  logic [9:0]  waiting_kept;
@@ -261,7 +265,7 @@ diff -ruN a/rtl/es_lost_count.sv b/rtl/es_lost_count.sv
 +  // events, one and two cycles late
 +  assign event_load = counted | first_beat_started | (first_beats != 3'd0) | link_error | snap_take
 +                    | counted_late | started_late | (stages_late != 3'd0) | (stages_earlier != 3'd0)
-+                    | error_late | error_earlier | take_late | !core_rst_n;
++                    | error_late | error_earlier | take_late | take_earlier | !core_rst_n;
 +
 +  es_clock_gate u_cg_event (
 +    .clk         (clk),
@@ -279,7 +283,9 @@ diff -ruN a/rtl/es_lost_count.sv b/rtl/es_lost_count.sv
 +      error_late <= 1'b0;
 +      error_earlier <= 1'b0;
 +      take_late <= 1'b0;
++      take_earlier <= 1'b0;
 +      clear_late <= 1'b0;
++      clear_earlier <= 1'b0;
 +    end else begin
 +      counted_late <= counted;
 +      started_late <= first_beat_started;
@@ -288,7 +294,9 @@ diff -ruN a/rtl/es_lost_count.sv b/rtl/es_lost_count.sv
 +      error_late <= link_error;
 +      error_earlier <= error_late;
 +      take_late <= snap_take;
++      take_earlier <= take_late;
 +      clear_late <= snap_clear;
++      clear_earlier <= clear_late;
 +    end
 +  end
 +
@@ -301,10 +309,10 @@ diff -ruN a/rtl/es_lost_count.sv b/rtl/es_lost_count.sv
 +                   + 2'(stages_earlier[2] && !started_late);
 +
 +  assign waiting_kept = waiting + 10'(counted_late) - 10'(started_late) - 10'(flushed);
-+  assign lost_next = error_late ? lost + 32'(waiting_kept) : lost;
++  assign lost_next = error_earlier ? lost + 32'(waiting) : lost;
 +
 +  // waiting packets
-+  assign waiting_load = counted_late | started_late | (flushed != 2'd0) | error_late | !core_rst_n;
++  assign waiting_load = counted_late | started_late | (flushed != 2'd0) | error_earlier | !core_rst_n;
 +
 +  es_clock_gate u_cg_waiting (
 +    .clk         (clk),
@@ -314,7 +322,7 @@ diff -ruN a/rtl/es_lost_count.sv b/rtl/es_lost_count.sv
 +  );
 +
 +  always_ff @(posedge waiting_clk) begin
-+    if (!core_rst_n || error_late) begin
++    if (!core_rst_n || error_earlier) begin
 +      waiting <= 10'd0;
 +    end else begin
 +      waiting <= waiting_kept;
@@ -322,8 +330,8 @@ diff -ruN a/rtl/es_lost_count.sv b/rtl/es_lost_count.sv
 +  end
 +
 +  // lost counter
-+  assign lost_clear = take_late & clear_late;
-+  assign lost_load = error_late | lost_clear | !core_rst_n;
++  assign lost_clear = take_earlier & clear_earlier;
++  assign lost_load = error_earlier | lost_clear | !core_rst_n;
 +
 +  es_clock_gate u_cg_lost (
 +    .clk         (clk),
@@ -342,7 +350,7 @@ diff -ruN a/rtl/es_lost_count.sv b/rtl/es_lost_count.sv
 +  end
 +
 +  // snapshot register
-+  assign snapshot_load = take_late | !core_rst_n;
++  assign snapshot_load = take_earlier | !core_rst_n;
 +
 +  es_clock_gate u_cg_snapshot (
 +    .clk         (clk),

@@ -129,14 +129,16 @@ foreach {port base} $response_registers {
   dict set output_pins $d_port [$inst findITerm D]
 }
 
-# nets spread by buffer trees, from which each pin takes the nearest
-set trees [dict create]
-foreach {port inst} {
+set reset_outputs {
   core_rst_n      u_core_reset_sync.u_bypass
   core_rst_seen_n u_core_reset_capture.u_bypass
-} {
-  dict set trees $port [buffered_nets [pin_net [$block findInst $inst] Y]]
 }
+foreach {port inst} $reset_outputs {
+  dict set fixed_nets $port [pin_net [$block findInst $inst] Y]
+}
+
+# nets spread by buffer trees, from which each pin takes the nearest
+set trees [dict create]
 foreach port {scan_en apb_pwrite} {
   dict set trees $port [buffered_nets [[$block findBTerm $port] getNet]]
 }
@@ -227,16 +229,25 @@ foreach inst $eco_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Each released register that the change reads drives it through a buffer
-# of its own beside the register, so that the released net takes one pin
-# and no long wire. Without them the change's wires slowed the read
-# engine's registers, and a released path to a clock-gate enable missed
-# setup by 29 ps, which the repair could not mend with the released cells
-# held at their size.
+# Each released register that the change reads, and the clk_core reset
+# synchronizers' outputs, drive it through a buffer of their own beside
+# them, so that the released net takes one pin and no long wire. Without
+# them the change's wires slowed the read engine's registers, and a
+# released path to a clock-gate enable missed setup by 29 ps, and the
+# change's 90 reset pins on the reset synchronizer's own net slowed the
+# clk_mac paths from reset by 30 ps; the repair could mend neither with the
+# released cells held at their size.
 set taps {}
+set tapped [dict create]
 foreach {port base} $register_outputs {
-  set register [register $base]
-  set tap [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] lost_count_tap_[string map {[ _ ] {}} $port]]
+  dict set tapped $port [list [register $base] BUFx4_ASAP7_75t_L]
+}
+foreach {port inst} $reset_outputs {
+  dict set tapped $port [list [$block findInst $inst] BUFx6f_ASAP7_75t_L]
+}
+dict for {port entry} $tapped {
+  lassign $entry register master
+  set tap [odb::dbInst_create $block [$db findMaster $master] lost_count_tap_[string map {[ _ ] {}} $port]]
   set net [odb::dbNet_create $block [$tap getName]_net]
   [$tap findITerm A] connect [dict get $fixed_nets $port]
   [$tap findITerm Y] connect $net

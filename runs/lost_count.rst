@@ -19,19 +19,20 @@ unchanged since commit 91910ab), from ``make eco-synth``:
 .. code-block:: text
 
    group                       base   changed   added  area added um2
-   kind buffer                  171       188     +17            +1.7
+   kind buffer                  171        97     -74            -6.3
    kind clock_gate             1116      1120      +4            +1.0
-   kind flop                  26524     26610     +86           +25.2
-   kind inverter              13868     13237    -631           -27.3
-   kind logic                 20602     21431    +829           +71.0
-   total                      62323     62628    +305           +71.7
+   kind flop                  26524     26612     +88           +25.7
+   kind inverter              13868     13793     -75            -3.1
+   kind logic                 20602     20852    +250           +28.6
+   total                      62323     62516    +193           +46.0
 
-The change's registers are 86 flops: the waiting count (10), the lost
-counter (32), its snapshot (32) and twelve event registers, which take the
-events, the first beats in the push stages and the snapshot one and two
-cycles late beside the arithmetic, with four clock gates. The other kinds
-move by hundreds of cells both ways because synthesis maps the whole design
-afresh; the net growth is 305 cells.
+The change's registers are 88 flops: the waiting count (10), the lost
+counter (32), its snapshot (32) and fourteen event registers, which take
+the events and the first beats in the push stages one cycle late, and the
+error and the snapshot two cycles late, beside the arithmetic; with four
+clock gates. The other kinds move both ways because synthesis maps the
+whole design afresh (SLVT cells +471, LVT -278); the net growth is 193
+cells.
 
 Goals
 -----
@@ -51,23 +52,30 @@ sign-off run, and are not loosened after it.
      - Every released cell is locked while the change's cells are
        legalized and while the repair places its cells.
    * - ``cells_added``
-     - 734
+     - 739
      - The change's logic synthesized alone from the same module by the
-       block's libraries is 445 cells (86 flops, 4 clock gates), and each
-       clock gate drives its flops through one buffer, as the counters'
-       gates do: 449. Hold cells: 120 new timing ends (86 flops and the
-       34 response registers whose next state changes), two HB cells each,
-       the ingress ends' rate in release 1.2 (1.98 a padded end), 240.
-       Buffers and sizing on the change's own nets, a tenth of its cells,
-       45. Fill is taken out and laid again, and is excepted.
+       block's libraries is 423 cells (88 flops, 4 clock gates). Each clock
+       gate drives its flops through one buffer, as the counters' gates do,
+       and takes its clock through a tap buffer; each of the 17 released
+       registers that the change reads and the two reset synchronizer
+       outputs drive it through a buffer beside them: 450. Hold cells: 122
+       new timing ends (88 flops and the 34 response registers whose next
+       state changes), two HB cells each, the ingress ends' rate in release
+       1.2 (1.98 a padded end), 244. Sizing and repair cells on the change's
+       own nets, a tenth of its cells, 45. Fill is taken out and laid
+       again, and is excepted.
    * - ``nets_rerouted``
-     - 2,200
-     - About 450 new nets (the change's cells' outputs and scan hops) and
-       about 100 released nets that the change joins (17 register outputs,
-       34 response next-state nets, a scan hop, up to 40 buffer-tree nets
-       of the resets, scan enable and address, and up to four clock-tree
-       nets), 550 in all, each with three neighbours that the incremental
+     - 2,280
+     - About 470 new nets (the change's cells' outputs, taps and scan hops)
+       and about 100 released nets that the change joins (19 register and
+       reset outputs, 34 response next-state nets, a scan hop, up to 40
+       buffer-tree nets of scan enable and the address, and four clock-tree
+       nets), 570 in all, each with three neighbours that the incremental
        router may move.
+
+The bounds were first set for an earlier form of the change's logic and
+derived again, before any sign-off run of the change had judged them, each
+time the logic changed (the layout trials below).
 
 Layout trials
 -------------
@@ -98,3 +106,15 @@ report, led to the script as committed.
   clock from a tap buffer beside its host net's driver. The clock report
   then passed at SS, TT and FF, with the clk_core skew at 55.9 ps at SS
   against release 1.2's 57.0, and setup closed at +20.9 ps.
+- That layout had left every new flop's functional output undriven: the
+  scan stitch gave each flop's QN pin a net of its own. Sign-off's structure
+  check found 86 undriven pins, and the script now chains the flops through
+  their QN nets and checks that every input of the change has one driver.
+  With the lost counter's feedback timed again, its 32-bit addition
+  (waiting packets plus the counter, from the event registers) missed setup
+  by 399 ps, and the change's 90 reset pins on the reset synchronizer's own
+  net slowed the released clk_mac paths from reset by 30 ps (-17.0 ps). The
+  error and the snapshot are now taken two cycles late, so that the
+  addition reads registers alone, the logic is synthesized for a 414 ps
+  clock, and the reset outputs drive the change through buffers of their
+  own.

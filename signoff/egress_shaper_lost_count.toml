@@ -24,11 +24,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 734
+max = 739
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2200
+max = 2280
 
 # the lost-packet snapshot, read from pclk like the other snapshot registers
 [[crossing]]
