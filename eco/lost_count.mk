@@ -95,5 +95,5 @@ eco-signoff: eco-checks
 eco-picture: eco-layout
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO_ROUTED)).def IMAGE=$(abspath $(ECO_DIR))/routed.png \
 		OUT_DIR=$(abspath $(ECO_LAYOUT_DIR)) $(OPENROAD) -exit flow/picture.tcl
-	klayout -z -nc -rx -rd source=$(ECO_ROUTED)_full.png -rd changed=$(ECO_ROUTED).def -rd released=$(ROUTED).def \
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd source=$(ECO_ROUTED)_full.png -rd changed=$(ECO_ROUTED).def -rd released=$(ROUTED).def \
 		-rd target=runs/$(TOP)_lost_count.png -rd width=900 -r eco/lost_count_picture.py

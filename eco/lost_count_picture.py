@@ -44,7 +44,7 @@ moved = [name for name, cell in released_cells.items()
 def kind_of(name, master):
     if master.startswith("SDF"):
         return "flop"
-    if master.startswith("ICG") or name.endswith("_buffer"):
+    if master.startswith("ICG") or name.endswith("_buffer") or name.endswith("_tap"):
         return "gate"
     if master.startswith("HB"):
         return "hold"
@@ -89,8 +89,8 @@ for name, (master, x, y) in added.items():
 # legend
 painter.setFont(font)
 x = 8.0
-labels = [("flop", f"{kinds['flop']} flops"), ("gate", f"{kinds['gate']} clock gates and buffers"),
-          ("logic", f"{kinds['logic']} logic cells"), ("hold", f"{kinds['hold']} hold cells")]
+labels = [("flop", f"{kinds['flop']} flops"), ("gate", f"{kinds['gate']} clock gates, buffers and taps"),
+          ("logic", f"{kinds['logic']} logic cells and register taps"), ("hold", f"{kinds['hold']} hold cells")]
 painter.setPen(pya.QPen(pya.QColor(230, 230, 230)))
 painter.drawText(pya.QPointF(x, layout_height + 19), "lost_count:")
 x += painter.fontMetrics().horizontalAdvance("lost_count:") + 10
