@@ -10,12 +10,14 @@ synth = "build/eco/lost_count/synth/egress_shaper.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# the change starts from the rebuilt routed DEF of release 1.2
+# The change starts from the rebuilt routed DEF of release 1.2. Fill is
+# taken out before the change's cells are placed and laid again after
+# routing, into the sites that are still free; the frozen check compares no
+# fill cell, and an except for FILLER_* matched no change on run P30.
 [frozen]
 start = "build/layout/egress_shaper.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out before the change's cells are placed and laid again after routing, into the sites that are still free"
+reason = "ports, pins and outline keep the chip's floorplan and the abstract, and no released cell moves"
 
 # goals of the change, derived in its run record before its first run
 [[goal]]
