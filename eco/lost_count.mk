@@ -60,9 +60,19 @@ eco-layout: eco-start eco-cells
 		$(PYTHON_EXE) flow/finish.py --def $(ECO_ROUTED).def --gds $(ECO_ROUTED).gds > $(ECO_LAYOUT_DIR)/6_gds.log 2>&1 \
 		|| { tail -20 $(ECO_LAYOUT_DIR)/6_gds.log; exit 1; })
 
-# the change's netlist against the patched RTL
+# The change's netlist against the patched RTL, in two steps as the released
+# layout is proved: the patched synthesis against the patched RTL, then the
+# change's netlist against that synthesis, register by register. Proved in
+# one step, from the RTL with the synthesis's stages as hints, the change's
+# netlist ended with no answer after 18 minutes (126 registers unmatched).
+# The scan outputs, tied low in synthesis, are taken off both netlists.
+SCAN_OUT_OFF = perl -0pe 's/,\s*scan_out\s*\)/)/; s/^(\s*)output\s+(\[\d+:0\]\s*)?scan_out;/$$1wire $$2scan_out;/m'
 eco-equiv: eco-layout eco-synth
-	$(call equivalence,$(ECO_DIR)/equiv,$(ECO_ROUTED).v,$(ECO_RTL),$(ECO_DIR)/synth/stages)
+	$(call equivalence,$(ECO_DIR)/equiv,$(ECO_DIR)/synth/$(TOP).v,$(ECO_RTL),$(ECO_DIR)/synth/stages)
+	@mkdir -p $(ECO_DIR)/equiv_layout_in
+	$(SCAN_OUT_OFF) $(ECO_DIR)/synth/$(TOP).v > $(ECO_DIR)/equiv_layout_in/synth.v
+	$(SCAN_OUT_OFF) $(ECO_ROUTED).v > $(ECO_DIR)/equiv_layout_in/layout.v
+	@$(EQUIV_LAYOUT) $(ECO_DIR)/equiv_routed $(ECO_DIR)/equiv_layout_in/synth.v $(ECO_DIR)/equiv_layout_in/layout.v
 
 # CI: the patch applied, and the change's function checks on the patched copy
 eco-ci-function: eco-patch

@@ -38,6 +38,24 @@ cut="$work/summary_cut.txt"
 grep -v '^total' "$eco/synth/reports/summary.txt" > "$cut"
 expect_fail synth_added "no total" "$python" "$root/scripts/synth_added.py" "$root/build/synth/reports/summary.txt" "$cut"
 
+# the change's netlist against its synthesis, with one of its gates turned
+# from AND to OR; the checker ends with no answer (exit 2) or a difference
+if [ -z "${EQUIV_LAYOUT:-}" ] || [ ! -f "$eco/equiv_layout_in/layout.v" ]; then
+  echo "own checks: FAIL, EQUIV_LAYOUT is not set or make eco-equiv has not run"
+  exit 2
+fi
+perl -pe 'if (!$done && /^\s*AND2x2_ASAP7_75t_\w+\s+lost_count_/) { s/AND2x2_/OR2x2_/; $done = 1 }' \
+  "$eco/equiv_layout_in/layout.v" > "$work/layout_gate_changed.v"
+cmp -s "$eco/equiv_layout_in/layout.v" "$work/layout_gate_changed.v" && { echo "own checks: FAIL, no AND2 of the change"; exit 2; }
+$EQUIV_LAYOUT "$work/equiv" "$eco/equiv_layout_in/synth.v" "$work/layout_gate_changed.v" > "$work/equiv.log" 2>&1
+status=$?
+if [ $status -ne 0 ] && grep -q 'Verdict: \(NOT EQUIVALENT\|INCONCLUSIVE\)' "$work/equiv.log"; then
+  echo "seen to fail: equivalence (exit $status, \"$(grep -m1 'Verdict' "$work/equiv.log" | cut -c1-100)\")"
+else
+  echo "NOT SEEN TO FAIL: equivalence (exit $status, log $work/equiv.log)"
+  failed=$((failed + 1))
+fi
+
 if [ $failed -gt 0 ]; then
   echo "own checks: FAIL, $failed checks passed on a bad input"
   exit 1
