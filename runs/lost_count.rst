@@ -118,3 +118,113 @@ report, led to the script as committed.
   addition reads registers alone, the logic is synthesized for a 414 ps
   clock, and the reset outputs drive the change through buffers of their
   own.
+
+Run P30
+-------
+
+Run P30 is the change's layout on the rebuilt release 1.2 database (commit
+0d930c6), with ``make eco-checks`` and the change's sign-off configuration.
+The layout script added 463 cells (423 of the change's logic, 19 register
+and reset taps, four clock-gate buffers and four clock taps, 13 HB hold
+cells) and left setup at +24.8 ps and hold at the 4 ps margin on its own
+extraction. No released cell moved, changed size or was removed, and the
+repair added no buffer.
+
+.. code-block:: text
+
+   scan: 88 flops into chain 31 ahead of u_core_config_sync.config_data\[125\]$_DFF_P_, 445 flops
+   cells added to the released design: 463
+   sha256: PASS, build/layout/egress_shaper.def is release 1.2's
+   clock report: PASS
+   scan_shift: PASS, 32 of 32 chains, four-state, 1018 cycles, 12 s
+   hold buffers: PASS, 294.4 um2 is 1.93% of the standard-cell area, under 7% (1065.3 um2)
+   cell mix: PASS, SLVT is 9.56% of the standard cells, at most 35%
+   liberty timing: PASS, every port figure of egress_shaper_*.lib is at most 5 ps optimistic and 5 ps pessimistic against flat timing   (each of the six)
+   xcheck: PASS, 969 clk_core cycles with every control output known
+   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...      (patched synthesis against the patched RTL)
+   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ...     (the change's netlist against the patched synthesis)
+   own checks: PASS, every check failed on its bad input
+
+The change's sign-off configuration ran whole at commit 0d930c6 until its
+frozen check failed on its except for fill, which matched no change; lock,
+size, structure, bench, crossings, design, equiv, coverage, rtl, grid and
+placement had passed. At 4c058b8, without that except, the remaining checks
+ran with ``--only``:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        5 of 5 items passed
+   PASS  mutants      2 of 2 items passed     (27 of 30 caught, 19 of 20 in control logic)
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   figures: cells_added=463 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=1591 power_mw=359.1
+
+Goals and record failed in that partial run only for want of the bench's
+figures and of a record row for the change, which the record run writes.
+Mutant 29 (the count of first beats entering the egress FIFO stuck at 0)
+survives: a first beat that leaves the slice stage and is not in the egress
+FIFO a cycle later is subtracted as discarded, so a started beat is
+subtracted either way, and the input is redundant. This was worked by hand;
+the mutant check's proof did not decide it. The other survivors (21, 31 and
+110) are the release's own classes: a clock inverted at a free-list gate,
+an upper counter bit and a reset of a link read that no port shows.
+
+Clock report before (release 1.2, rebuilt) and after (P30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS before
+     - SS after
+     - TT before
+     - TT after
+     - FF before
+     - FF after
+   * - ``clk_core`` mean (ps)
+     - 334.2
+     - 334.6
+     - 250.7
+     - 250.9
+     - 203.8
+     - 204.1
+   * - ``clk_core`` earliest, latest (ps)
+     - 300.4, 357.4
+     - 302.0, 357.5
+     - 224.0, 270.1
+     - 225.0, 270.1
+     - 181.8, 224.1
+     - 182.2, 224.2
+   * - ``clk_core`` skew (ps, limit 60)
+     - 57.0
+     - 55.5
+     - 46.1
+     - 45.2
+     - 42.3
+     - 42.0
+   * - SRAM clock pins ahead of the mean (ps)
+     - 15.9 to 33.8
+     - 15.6 to 32.6
+     - 11.3 to 26.7
+     - 11.3 to 26.0
+     - 7.7 to 22.0
+     - 7.7 to 21.9
+   * - ``clk_mac`` latest (ps, limit 380)
+     - 377.1
+     - 377.5
+     - 285.3
+     - 285.6
+     - 235.9
+     - 236.1
+   * - ``clk_core`` to ``clk_mac`` means (ps, limit 20)
+     - 17.0
+     - 16.7
+     - 12.0
+     - 11.8
+     - 10.4
+     - 10.3
