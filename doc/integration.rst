@@ -992,4 +992,14 @@ placed one, both with ``scan_en`` and ``scan_mode`` held at 0.
 Not run: flat timing of the chip with four copies, an IR analysis of the
 chip's bumps and package, the sign-off command's own check of the views
 against the layout (its rebuilt check lists no view), capture-mode timing,
-test-pattern generation, and any engineering change on this block.
+test-pattern generation.
+
+The section Engineering changes and change lost_count rest on run P30,
+the change's layout on the rebuilt release 1.2 database: the layout
+script's log, ``make eco-checks`` (the own checks, the views and their
+checks, the four-state check on the patched RTL and the change's
+equivalence in two steps) and the change's sign-off configuration, taken
+in two parts (the run record of the change gives which checks ran where).
+Release 1.2's SHA-256 was read from the DEF that ``make`` rebuilt from the
+release's flow, which run P29's hold report names by its first twelve
+digits.
