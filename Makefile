@@ -252,7 +252,7 @@ views-check: views
 		$(LIBERTY_CHECK) --liberty $(VIEWS_DIR)/$(TOP)_shift_$$corner.lib --sdc $(VIEWS_DIR)/shift.model.sdc \
 			--corner $$corner --free scan_en --work $(VIEW_CHECK_DIR)/shift_$$corner || failed="$$failed shift_$$corner"; \
 	done; \
-	PYTHON=$(PYTHON) bash tests/own_checks/views.sh $(LAYOUT_DIR) $(VIEWS_DIR) || failed="$$failed bad_views"; \
+	PYTHON=$(PYTHON) OWN_CHECKS_DIR=$(abspath $(CHECK_DIR))/own_checks_views bash tests/own_checks/views.sh $(LAYOUT_DIR) $(VIEWS_DIR) || failed="$$failed bad_views"; \
 	if [ -n "$$failed" ]; then echo "views-check: failed:$$failed"; exit 1; fi
 
 # the clock-to-output table of the integration notes, from the timing models;
