@@ -228,3 +228,47 @@ Clock report before (release 1.2, rebuilt) and after (P30):
      - 11.8
      - 10.4
      - 10.3
+
+Run P31 (release 1.3)
+---------------------
+
+Run P31 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit 9d57dc0 into an empty build folder, with the locked
+limits beside it, on 15 cores with the flow at four threads, from 01:58 to
+04:02. It rebuilt release 1.2's layout (routed DEF SHA-256 8a2d7fa9c417,
+release 1.2's), ran the block's own checks and sign-off, built and checked
+the change beside them, and ran the change's sign-off. The change's routed
+DEF is byte for byte P30's (SHA-256 997e954bbbd9). Both sign-off runs
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS egress_shaper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS egress_shaper_lost_count: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: cells_added=463 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=1591 (goals: 0, at most 739, at most 2,280)
+
+Every own check of the block and of the change passed, but for one: the
+block's views check failed its own bad-input test, whose liberty check
+ended with exit 2 where exit 1 is asked for, and ``make signoff`` ended
+with exit 1 (``signoff: failed: views-check``). The block's and the
+change's views checks ran side by side for the first time in P31 and
+shared one scratch folder, which the change's test emptied under the
+block's. Commit 5bce81d gives each build's test a folder of its own. The
+record that P31 wrote (``runs/signoff.csv``) holds the block's figures
+unchanged and the change's.
+
+Hold-fix cells, ``make hold-report`` on the change: 3,870 cells, 294.4
+um\ :sup:`2`, 1.93% of 15,217.9 um\ :sup:`2` of standard cells (release 1.2:
+3,857 cells, 293.7 um\ :sup:`2`, 1.94% of 15,150.5), under the 7% bar and
+the 5.0% aim. Power on the workload at TT is 359.1 mW on both, 302.0 mW of
+it in the SRAMs. The cells after routing are 81,631 against 81,168.
+
+Worst slack by clock, mode and corner on sign-off's extraction, release
+1.2's layout and release 1.3's, both from P31 (``scripts/slack_table.py``
+on the two sign-off folders):
+
+
+Released paths lost up to 5.9 ps of setup (``clk_mac`` at FF, from +321.5
+to +315.6 ps), the worst ``clk_core`` hold end at SS gained 6.3 ps, and
+every slack that release 1.2 meets is met. The causes of these moves were
+not traced. The clock report of P31's change is P30's (same DEF).

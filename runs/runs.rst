@@ -312,6 +312,26 @@ are given once the stage that measures them has run.
      - 
      - 0
      - 15,151
+   * - P30
+     - 0d930c6, 4c058b8
+     - change ``lost_count`` on release 1.2's routed database, own checks, its sign-off in two parts
+     - +28.6
+     - +58.1
+     - 0
+     - +2.6 (FF)
+     - 
+     - 0
+     - 15,218
+   * - P31
+     - 9d57dc0
+     - release 1.3: both configurations' whole sign-off and record
+     - +28.6
+     - +58.1
+     - 0
+     - +2.6 (FF)
+     - 
+     - 0
+     - 15,218
 
 The records:
 
@@ -338,6 +358,9 @@ The records:
 - ``release_1_2.rst``: run P29, release 1.2's ``make signoff``, the
   sign-off command's whole run and its release run; run P28, the candidate
   before it with the same layout, and P27.
+- ``lost_count.rst``: runs P30 and P31, the engineering change
+  ``lost_count`` on release 1.2's layout, its trials, goals, own checks and
+  sign-off, and release 1.3's record run.
 - ``release.rst``: run P16, one ``make signoff`` from a clean checkout
   with the flow of P13, its own checks, the sign-off command's whole run,
   and the release run on the same build (release 1.0).
