@@ -253,7 +253,9 @@ ended with exit 2 where exit 1 is asked for, and ``make signoff`` ended
 with exit 1 (``signoff: failed: views-check``). The block's and the
 change's views checks ran side by side for the first time in P31 and
 shared one scratch folder, which the change's test emptied under the
-block's. Commit 5bce81d gives each build's test a folder of its own. The
+block's. Commit 5bce81d gives each build's test a folder of its own, and
+``make views-check`` on P31's build at that commit then passed, both bad
+views failing as they must. The
 record that P31 wrote (``runs/signoff.csv``) holds the block's figures
 unchanged and the change's.
 
