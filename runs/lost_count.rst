@@ -274,3 +274,26 @@ Released paths lost up to 5.9 ps of setup (``clk_mac`` at FF, from +321.5
 to +315.6 ps), the worst ``clk_core`` hold end at SS gained 6.3 ps, and
 every slack that release 1.2 meets is met. The causes of these moves were
 not traced. The clock report of P31's change is P30's (same DEF).
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/egress_shaper_lost_count.toml --release --out
+build/signoff/release_lost_count`` on P31's build, in its checkout brought
+to commit 5bce81d with P31's record, from 04:02 to 04:58:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 446 s
+   PASS  mutants      2 of 2 items passed, 551 s
+   PASS  slack        45 of 45 items passed, 597 s
+   PASS  drc          3 of 3 items passed, 1594 s
+   PASS  routing      5 of 5 items passed, 1974 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=15218 wire_length_um=1.6361e+06 power_mw=359.1 period_ns=0.714 setup_slack_ns=0.028568 hold_slack_ns=0.002575 ...
+   SIGNOFF PASS egress_shaper_lost_count: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The block configuration's release run on the same build started at 04:59,
+after it.
+
