@@ -294,6 +294,11 @@ to commit 5bce81d with P31's record, from 04:02 to 04:58:
    figures: ... cell_area_um2=15218 wire_length_um=1.6361e+06 power_mw=359.1 period_ns=0.714 setup_slack_ns=0.028568 hold_slack_ns=0.002575 ...
    SIGNOFF PASS egress_shaper_lost_count: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The block configuration's release run on the same build started at 04:59,
-after it.
+The block configuration's release run on the same build and checkout,
+``--out build/signoff/release``, from 04:59 to 05:53:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS egress_shaper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
