@@ -318,7 +318,6 @@ ci-function:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory unit-tests
 	$(MAKE) --no-print-directory branch-proofs
-	$(MAKE) --no-print-directory eco-ci-function
 
 ci-layout: repair
 	$(MAKE) --no-print-directory -O -j 8 floorplan-check scan-shift cell-mix check-scripts ci-signoff-layout equiv-routed
@@ -329,22 +328,15 @@ ci-signoff-layout: repair
 
 # Every own check runs even when one before it fails, and so does sign-off;
 # the target fails if any of them did. SIGNOFF_ARGS=--record writes the record.
-# The lost_count change is built and checked beside the block's checks and
-# sign-off, and its own sign-off runs after the block's.
 OWN_CHECKS := floorplan-check clock-report scan-shift hold-check cell-mix check-scripts equiv-routed views-check
 signoff: gds xcheck
 	@failed=""; \
-	$(MAKE) --no-print-directory eco-checks > $(BUILD)/eco_checks.log 2>&1 & eco_checks=$$!; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	wait $$eco_checks || failed="$$failed lost_count_checks"; \
-	cat $(BUILD)/eco_checks.log; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed lost_count_signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/stamps $(BUILD)/bench $(BUILD)/equiv $(BUILD)/equiv_routed $(BUILD)/variant
 
-include eco/lost_count.mk

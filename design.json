@@ -33,7 +33,8 @@
     "rtl/es_sram_link.sv",
     "rtl/es_sync.sv",
     "rtl/es_trailer_merge.sv",
-    "rtl/es_verdict.sv"
+    "rtl/es_verdict.sv",
+    "rtl/es_lost_count.sv"
   ],
   "inc": [],
   "clocks": [
@@ -90,10 +91,10 @@
       "+test=latency,link_parity +link_flip_cycle=5600",
       "+test=trailer",
       "+test=admission",
-      "+test=apb",
+      "+test=apb,link_snapshot_clear +link_flip_cycle=22792",
       "+test=reset_core,reset_core_chain",
-      "+test=reset_mac",
-      "+test=reset_apb",
+      "+test=reset_mac,link_parity +link_flip_cycle=23000",
+      "+test=reset_apb,link_snapshot,lost_resets +link_flip_cycle=12792",
       "+test=fill",
       "+test=overload +seed=1",
       "+test=overload +seed=2",

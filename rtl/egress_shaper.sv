@@ -174,6 +174,7 @@ module egress_shaper
   logic [NUM_COUNTERS-1:0][31:0]    snap_counts;
   logic [10:0]                      snap_used_cells;
   logic [9:0]                       snap_used_desc;
+  logic [31:0]                      snap_lost;
 
   es_apb_regs u_apb_regs (
     .clk                  (pclk_tree),
@@ -210,7 +211,8 @@ module egress_shaper
     .image_class          (image_class),
     .snap_counts          (snap_counts),
     .snap_used_cells      (snap_used_cells),
-    .snap_used_desc       (snap_used_desc)
+    .snap_used_desc       (snap_used_desc),
+    .snap_lost            (snap_lost)
   );
 
   // core configuration
@@ -296,6 +298,8 @@ module egress_shaper
   logic [10:0]     free_cells;
   logic [9:0]      free_desc;
   logic            buffer_init;
+  logic [2:0]      first_beats;
+  logic            first_beat_started;
 
   es_front #(
     .NUM_BANKS (NUM_BANKS)
@@ -332,13 +336,18 @@ module egress_shaper
     .snap_clear        (snap_clear),
     .snap_counts       (snap_counts),
     .snap_used_cells   (snap_used_cells),
-    .snap_used_desc    (snap_used_desc)
+    .snap_used_desc    (snap_used_desc),
+    .first_beat_started (first_beat_started),
+    .first_beats (first_beats),
+    .snap_lost         (snap_lost)
   );
 
   // core back end
   logic             ef_push;
   es_egress_entry_t ef_entry;
   logic [2:0]       ef_free;
+
+  assign first_beat_started = ef_push && ef_entry.sop;
 
   es_buffer #(
     .NUM_BANKS (NUM_BANKS)
@@ -358,6 +367,7 @@ module egress_shaper
     .free_desc   (free_desc),
     .buffer_init (buffer_init),
     .link_error  (link_error),
+    .first_beats (first_beats),
     .ef_push     (ef_push),
     .ef_entry    (ef_entry),
     .ef_free     (ef_free)

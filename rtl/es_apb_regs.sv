@@ -40,7 +40,8 @@ module es_apb_regs (
 
   input  logic [11:0][31:0]   snap_counts,
   input  logic [10:0]         snap_used_cells,
-  input  logic [9:0]          snap_used_desc
+  input  logic [9:0]          snap_used_desc,
+  input  logic [31:0]         snap_lost
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4553_4801;
@@ -57,6 +58,7 @@ module es_apb_regs (
   logic        hit_class_thr;
   logic        hit_port_cfg;
   logic        hit_counter;
+  logic        hit_lost;
   logic        hit_occupancy;
   logic [1:0]  class_index;
   logic [3:0]  port_index;
@@ -110,6 +112,7 @@ module es_apb_regs (
   assign hit_port_cfg  = aligned && word[9:4] == 6'd1;
   assign hit_counter   = aligned && word[9:4] == 6'd4 && word[1:0] != 2'd3;
   assign hit_occupancy = aligned && word == 10'd80;
+  assign hit_lost      = aligned && word == 10'd81;
 
   assign class_index   = word[1:0];
   assign port_index    = word[3:0];
@@ -118,7 +121,7 @@ module es_apb_regs (
 
   // access classification
   assign core_config        = hit_smooth | hit_class_thr | hit_port_cfg;
-  assign core_snapshot_read = hit_counter | hit_occupancy;
+  assign core_snapshot_read = hit_counter | hit_occupancy | hit_lost;
   assign core_domain        = core_config | hit_snapshot | core_snapshot_read;
   assign mac_domain         = hit_mac_ctrl | hit_rate | hit_depth;
   assign known              = hit_id | hit_status | core_domain | mac_domain;
@@ -173,7 +176,8 @@ module es_apb_regs (
                            : counter_kind == 2'd1 ? snap_class_counts[1]
                            : snap_class_counts[0];
 
-  assign snap_word = hit_occupancy ? {6'b0, snap_used_desc, 5'b0, snap_used_cells} : snap_count;
+  assign snap_word = hit_lost ? snap_lost
+                   : hit_occupancy ? {6'b0, snap_used_desc, 5'b0, snap_used_cells} : snap_count;
 
   always_comb begin
     read_data = '0;

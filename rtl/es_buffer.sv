@@ -19,6 +19,7 @@ module es_buffer
   output logic [9:0]       free_desc,
   output logic             buffer_init,
   output logic             link_error,
+  output logic [2:0]       first_beats,
 
   output logic             ef_push,
   output es_egress_entry_t ef_entry,
@@ -133,6 +134,7 @@ module es_buffer
     .buffer_init     (buffer_init),
     .slot            (slot),
     .link_error      (link_error),
+    .first_beats (first_beats),
     .head_valid      (head_valid),
     .head_entry      (head_entry),
     .pop             (pop),

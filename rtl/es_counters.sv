@@ -11,6 +11,10 @@ module es_counters
   input  logic [1:0]                    count_class,
   input  logic [1:0]                    count_kind,
 
+  input  logic                          link_error,
+  input  logic                          first_beat_started,
+  input  logic [2:0]                    first_beats,
+
   input  logic [10:0]                   free_cells,
   input  logic [9:0]                    free_desc,
 
@@ -18,7 +22,8 @@ module es_counters
   input  logic                          snap_clear,
   output logic [NUM_COUNTERS-1:0][31:0] snap_counts,
   output logic [10:0]                   snap_used_cells,
-  output logic [9:0]                    snap_used_desc
+  output logic [9:0]                    snap_used_desc,
+  output logic [31:0]                   snap_lost
 );
 
   localparam logic [10:0] TOTAL_CELLS = 11'(NUM_BANKS * BANK_CELLS);
@@ -83,6 +88,20 @@ module es_counters
       snap_used_desc <= TOTAL_DESC - free_desc;
     end
   end
+
+  // lost packets (change lost_count)
+  es_lost_count u_lost_count (
+    .clk                (clk),
+    .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
+    .counted            (count_valid && count_kind != 2'd2),
+    .link_error         (link_error),
+    .first_beat_started (first_beat_started),
+    .first_beats        (first_beats),
+    .snap_take          (snap_take),
+    .snap_clear         (snap_clear),
+    .snap_lost          (snap_lost)
+  );
 
   // invariants
   assert property (@(posedge clk) disable iff (!core_rst_n) count_valid |-> count_kind != 2'd3);

@@ -27,6 +27,8 @@ module es_front
   input  logic [9:0]                    free_desc,
   input  logic                          buffer_init,
   input  logic                          link_error,
+  input  logic                          first_beat_started,
+  input  logic [2:0]                    first_beats,
 
   input  logic                          cfg_core_valid,
   input  logic [3:0]                    cfg_smooth_weight,
@@ -38,7 +40,8 @@ module es_front
   input  logic                          snap_clear,
   output logic [NUM_COUNTERS-1:0][31:0] snap_counts,
   output logic [10:0]                   snap_used_cells,
-  output logic [9:0]                    snap_used_desc
+  output logic [9:0]                    snap_used_desc,
+  output logic [31:0]                   snap_lost
 );
 
   logic          beat_valid;
@@ -118,13 +121,17 @@ module es_front
     .count_valid     (count_valid),
     .count_class     (count_class),
     .count_kind      (count_kind),
+    .link_error         (link_error),
+    .first_beat_started (first_beat_started),
+    .first_beats        (first_beats),
     .free_cells      (free_cells),
     .free_desc       (free_desc),
     .snap_take       (snap_take),
     .snap_clear      (snap_clear),
     .snap_counts     (snap_counts),
     .snap_used_cells (snap_used_cells),
-    .snap_used_desc  (snap_used_desc)
+    .snap_used_desc  (snap_used_desc),
+    .snap_lost       (snap_lost)
   );
 
 endmodule

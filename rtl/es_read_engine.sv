@@ -12,6 +12,7 @@ module es_read_engine
   input  logic                             buffer_init,
   output logic                             slot,
   output logic                             link_error,
+  output logic [2:0]                       first_beats,
 
   input  logic                             head_valid,
   input  logic [ENTRY_BITS-1:0]            head_entry,
@@ -393,6 +394,9 @@ module es_read_engine
       link_error <= link_fault;
     end
   end
+
+  // first beats in the push stages (change lost_count)
+  assign first_beats = {slice_push && slice_sop, sram_push && sram_sop, issue_push && issue_sop};
 
   // push pipeline: slot, macro output, slice register, egress register
   always_ff @(posedge clk) begin
