@@ -63,8 +63,9 @@ set_case_analysis 0 [get_ports scan_in*]
 set_max_delay 714 -ignore_clock_latency -to [get_ports scan_out*]
 
 # resets
-# the reset inputs are asynchronous and reach only reset synchronizers here, so each is bounded by
-# the period of the fastest clock that samples it and has no hold requirement
+# the reset inputs are asynchronous. each reaches reset synchronizers, and through the
+# asynchronous assertion of its own domain's reset also in_ready or apb_pready, so each is bounded
+# by the period of the fastest clock that samples it and has no hold requirement
 set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
 set_max_delay 1428 -ignore_clock_latency -from [get_ports rst_mac_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_mac_n rst_apb_n}]

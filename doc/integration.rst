@@ -290,26 +290,29 @@ gate-level simulation of run P23, on the routed netlist.
 
 Each domain has its own active-low reset pin (``rst_core_n``, ``rst_mac_n``,
 ``rst_apb_n``). A reset is asserted asynchronously and released through a
-two-flop synchronizer in every domain that reads it, seven synchronizers in
-all. Each domain has one for its own reset. Both fast resets are also
-captured in ``pclk``, so the APB side sees even a pulse shorter than a
-``pclk`` cycle (the testbench uses pulses of 3 ns), and ``rst_apb_n`` is
-captured in ``clk_core`` and in ``clk_mac``. Every other register takes a
-synchronous reset, so the clocks must run while a reset is held. The
-synchronizer holds its domain in reset for two edges of its clock after the
-pin rises.
+two-flop reset synchronizer in its own domain, which holds the domain in
+reset for two edges of its clock after the pin rises. Every other register
+takes a synchronous reset, so the clocks must run while a reset is held.
+Both fast resets are also captured in ``pclk``, ``rst_apb_n`` in ``clk_core``
+and ``clk_mac``, and ``rst_core_n`` in ``clk_mac``, each by a reset
+synchronizer of its own, eight in all. A capture sees even a pulse shorter
+than the receiving clock's period (the testbench uses pulses of 3 ns), and
+passes a second two-flop synchronizer without reset, so that another domain
+uses the reset only at its own clock edges. A foreign reset therefore acts
+within three edges of the receiving clock after its assertion, and needs no
+minimum pulse width.
 
 The RTL requires no order of assertion or release. A fast domain's end of
 each configuration handshake stays cleared until both its own reset and
 ``rst_apb_n`` are released, and for 32 ``clk_core`` cycles (16 ``clk_mac``
-cycles, 22.8 ns) after that. The APB side then sends the domain its
-configuration again on its own. The hold has to cover more than one ``pclk``
+cycles, 22.8 ns) after that. After a reset of the fast domain itself, the
+APB side then sends it its configuration again on its own. The hold has to cover more than one ``pclk``
 period, so ``pclk`` must not run slower than one cycle in 22.8 ns (about
 44 MHz). At power-up the testbench asserts all three resets with the clocks
 running and releases ``rst_apb_n``, then ``rst_mac_n``, then ``rst_core_n``.
-No other order of release was simulated at power-up. ``in_ready`` rises about
-300 ``clk_core`` cycles after ``rst_core_n`` is released, once the buffer is
-initialised and the configuration loaded. Software should wait for
+No other order of release was simulated at power-up. ``in_ready`` rises at
+most 300 ``clk_core`` cycles after the later release of ``rst_core_n`` and
+``rst_apb_n``, once the buffer is initialised and the configuration loaded. Software should wait for
 ``STATUS.core_ready`` and ``STATUS.mac_ready`` before it accesses a fast
 domain's registers, since an access to a domain in reset or not yet ready
 completes with ``apb_pslverr``.
@@ -324,13 +327,14 @@ a transfer while the logic behind it is in reset.
    * - Reset
      - Effect at the ports
    * - ``rst_core_n``
-     - ``in_ready`` falls at the next ``clk_core`` edge and stays low until
-       the buffer is initialised and the core configuration is loaded again.
-       Beats before the next ``in_sop`` are discarded. A packet that has
-       started on the egress ends with the beat already waiting on the port
-       and a trailer flagged truncated, with its own ``out_eop``. Packets
-       that had not started are lost. Counters and admission state are
-       cleared.
+     - ``in_ready`` falls as the reset is asserted, so no beat is taken at
+       the next ``clk_core`` edge, and stays low until the buffer is
+       initialised and the core configuration is loaded again. Beats before
+       the next ``in_sop`` are discarded. The egress takes the reset two or
+       three ``clk_mac`` edges later. A packet that has started on the
+       egress then ends with the beat already waiting on the port and a
+       trailer flagged truncated, with its own ``out_eop``. Packets that had
+       not started are lost. Counters and admission state are cleared.
    * - ``rst_mac_n``
      - ``out_valid`` falls at the next ``clk_mac`` edge, and the packet on
        the egress is abandoned without ``out_eop``, so the MAC must be able

@@ -106,8 +106,9 @@ beat, less ``empty`` of the last. Packets of 1 to 9,728 bytes are carried.
 The ingress accepts every beat while ``in_ready`` is high, so overload is
 handled by admission and never by back-pressure. ``in_ready`` is low only
 while ``clk_core`` is in reset, while the buffer is being initialised, and
-until the first configuration has been loaded after a reset (about 300
-``clk_core`` cycles in all).
+until the first configuration has been loaded after a reset (``in_ready``
+rises at most 300 ``clk_core`` cycles after the later release of
+``rst_core_n`` and ``rst_apb_n``).
 
 Framing faults at the ingress have these outcomes:
 
@@ -212,8 +213,9 @@ Each of the four classes has three 32-bit packet counters, which wrap:
 - trim: packets that leave with bytes removed,
 - drop: packets that do not leave.
 
-A packet is counted once, within 6 ``clk_core`` cycles of its last beat (or
-of the ``in_sop`` that cut it). A packet that is truncated at the egress keeps
+A packet is counted once, within 6 ``clk_core`` cycles after its last beat,
+after the ``in_sop`` that cut it, or, for a packet longer than 9,728 bytes,
+after its 77th beat. A packet that is truncated at the egress keeps
 the count it was given at the ingress. Software reads the counters through a
 snapshot. The snapshot takes each counter's value after the increment of the
 capture cycle, and the clear option then restarts every counter from 0, so
@@ -234,6 +236,12 @@ cycle where a packet starts *B* becomes min(*B* - *L* + ``RATE``,
 ``DEPTH``). Once started, a packet is never paused by the shaper, only by
 ``out_ready``.
 
+A packet of more than one beat starts only once its second beat is in the
+egress, so the egress holds at least one beat in hand while the packet is
+sent. That beat absorbs one read slot taken by a beat write within the
+packet. Each further such slot pauses the packet for one ``clk_mac`` cycle,
+and a slot is taken only while every free cell is in the bank being read.
+
 So over any window of *T* ``clk_mac`` cycles, the bytes of packets started
 are at most ``DEPTH`` + ``RATE`` x *T* + 9,744. A ``RATE`` of 128.0 or more
 never holds a packet back. 400 Gb/s is a ``RATE`` of 71.43 bytes a cycle
@@ -247,7 +255,11 @@ packet is presented at the egress within 20 ``clk_core`` cycles, counted from
 the ``clk_core`` edge that accepts it to the ``clk_mac`` edge at which its
 first beat is first valid. The ingress takes one beat in every ``clk_core``
 cycle, and the egress sends one beat in every ``clk_mac`` cycle while data
-and credit are available and ``out_ready`` is high.
+and credit are available and ``out_ready`` is high. A packet dropped after
+its storing began (longer than 9,728 bytes, or cut by an ``in_sop``) keeps
+its cells and a descriptor until the read engine reaches it in arrival
+order. The read engine then frees its cells at one a ``clk_mac`` cycle
+without sending them, and the egress waits for those cycles.
 
 Registers
 ---------
@@ -356,8 +368,10 @@ cycles), and is then applied and sent. Every write to a ``core`` or ``mac``
 configuration register starts a handshake, even with ``apb_pstrb`` at 0.
 Reads of ``core`` and ``mac`` configuration registers return the APB-side
 image. ``STATUS.core_busy`` and ``mac_busy`` are set while a handshake is in
-flight. A new value is in use in ``clk_core`` or ``clk_mac`` about three
-cycles of that clock after the access completes.
+flight. A write takes effect at the ``pclk`` edge that completes the access,
+and a new value is in use in ``clk_core`` or ``clk_mac`` at most four cycles
+of that clock after that edge. An access that a reset cuts before it
+completes changes nothing.
 
 ``OCCUPANCY`` counts the cells and descriptors not yet returned. A packet
 being read holds the cells not yet read but no longer its descriptor, and
@@ -385,32 +399,45 @@ in its domain. A reset of one domain alone has these effects.
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - The buffer, descriptors, admission state and counters are cleared, and
-       ``in_ready`` is low until the buffer is initialised and the core
-       configuration has been loaded again from the APB image. Beats that
-       arrive before the next ``in_sop`` are discarded. On the egress, a
-       packet that has started is ended: the beat waiting on the port is
-       still sent, and a trailer follows it with the truncated flag set,
-       with its own ``out_eop``. Packets that had not started are lost.
+     - The buffer, descriptors, admission state, counters and snapshot
+       registers are cleared. ``in_ready`` is low from the assertion until
+       the buffer is initialised and the core configuration has been loaded
+       again from the APB image. Beats that arrive before the next
+       ``in_sop`` are discarded. The egress takes the reset two or three
+       ``clk_mac`` edges after its assertion and sends what the egress FIFO
+       holds until then. It then ends a packet whose first beat has been
+       valid on the egress port: the beat waiting on the port is still sent,
+       and a trailer follows it with the truncated flag set, with its own
+       ``out_eop``. A packet whose last beat had already left the egress FIFO
+       ends whole. Packets that had not started are lost.
    * - ``rst_mac_n``
-     - ``out_valid`` falls at once, the packet on the egress is abandoned
-       without ``out_eop``, and the rest of the packet being read is
-       discarded in the buffer. After the reset, packets start again from the
-       next whole one, once the mac configuration has been loaded again from
-       the APB image. The shaper level restarts at 0. Admission and counters
-       are not affected.
+     - ``out_valid`` falls at the next ``clk_mac`` edge, and a beat
+       transferred at that edge belongs to the abandoned packet. The packet
+       on the egress is abandoned without ``out_eop``, and the rest of the
+       packet being read is discarded in the buffer. Packets waiting in the
+       egress FIFO, and packets whose first beat is between the buffer and
+       the egress FIFO, are lost. After the reset, packets start again from
+       the next whole one, once the mac configuration has been loaded again
+       from the APB image. The shaper level restarts at 0. Admission and
+       counters are not affected.
    * - ``rst_apb_n``
      - The APB registers return to their reset values, and ``apb_pready`` is
-       low until the reset has been released. The configuration in use in
-       ``clk_core`` and ``clk_mac`` stays until it is written again. A
-       handshake in flight is abandoned at both ends.
+       low until the reset has been released. The snapshot registers keep
+       their values. The configuration in use in ``clk_core`` and
+       ``clk_mac`` stays until it is written again. A handshake in flight is
+       abandoned at both ends.
 
-While a domain is in reset or not yet ready (``STATUS.core_ready`` or
-``mac_ready`` is 0), an access to one of its registers completes with
-``apb_pslverr`` and changes nothing. The first access after a reset ends, in
-the first ``pclk`` cycle that ``STATUS`` shows the domain ready, is served
-normally. A reset of one fast domain is seen by the APB domain even when it
-is shorter than a ``pclk`` cycle.
+Each fast reset reaches the APB domain through a synchronizer, even when it
+is shorter than a ``pclk`` cycle. From the fifth ``pclk`` edge after its
+assertion until ``STATUS`` shows the domain ready again (``STATUS.core_ready``
+or ``mac_ready``), an access to one of its registers completes with
+``apb_pslverr`` and changes nothing. An access that completes before that
+edge is served. A read then returns the values from before the reset, a
+configuration write reaches the domain with the configuration that is sent
+to it after the reset, and a snapshot request is dropped. The snapshot
+registers are cleared once that configuration has arrived. The first access
+after a reset ends, in the first ``pclk`` cycle that ``STATUS`` shows the
+domain ready, is served normally.
 
 A link parity error in the buffer makes the read engine stop following the
 chain. The packet on the egress ends as truncated, ``STATUS.link_error`` is

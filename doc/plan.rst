@@ -65,7 +65,12 @@ alone acts as the interface specification, section Resets, states.
 
 Each fast-domain reset is also captured in ``pclk`` by a reset synchronizer of
 its own, so the APB side sees a reset pulse shorter than a ``pclk`` cycle. In
-the same way ``rst_apb_n`` is captured in ``clk_core`` and ``clk_mac``. Either
+the same way ``rst_apb_n`` is captured in ``clk_core`` and ``clk_mac``, and
+``rst_core_n`` in ``clk_mac``. A capture is asserted asynchronously and feeds
+only a second two-flop synchronizer, whose output changes at the receiving
+clock's edges, and a domain uses another domain's reset only in that form.
+The asynchronous assertion of a domain's own reset reaches only registers
+that it clears, and the ready outputs ``in_ready`` and ``apb_pready``. Either
 end's reset clears both ends of every handshake between that fast domain and
 ``pclk``. After its own reset a fast domain holds ``in_ready`` low, or holds
 packet starts, until the APB side has reloaded its configuration from the
@@ -77,11 +82,13 @@ a ``pclk`` cycle is released in the fast domain before the ``pclk`` end has
 cleared its request toggle, and without the hold the fast end would take a
 stale image. The hold assumes that ``pclk`` stays near 100 MHz.
 
-Because the fast clocks are synchronous, each one's synchronized reset also
-reaches the other domain as a timed path. Either reset clears both pointers of
-the egress FIFO. A ``clk_core`` reset leaves the ``clk_mac`` output registers
-and the open-packet state alone, so that a packet that has started on the
-port is ended with a trailer flagged truncated.
+The egress FIFO is cleared by one ``clk_mac`` register, which either fast
+reset sets, ``rst_core_n`` through its ``clk_mac`` synchronizer. Both
+pointers are cleared and released at ``clk_mac`` edges, and the read engine
+follows the same register, on a timed path since the fast clocks are
+synchronous. A ``clk_core`` reset leaves the ``clk_mac`` output registers and
+the open-packet state alone, so that a packet that has started on the port is
+ended with a trailer flagged truncated.
 
 Units and data flow
 -------------------
@@ -156,8 +163,10 @@ boundaries too, so that each slot reads the data of cell *k* and the link of
 cell *k* + 1, and the bank of every data read is in a register three cycles
 before its slot. The cell writer takes it from there and never writes the
 data macros of that bank in that cycle. When the bank being read is the only
-one with free cells, the writer takes the slot and the read engine skips it,
-which the egress FIFO absorbs.
+one with free cells, the writer takes the slot and the read engine skips it.
+A packet of more than one beat starts on the egress only with its second beat
+in the egress FIFO, and that beat absorbs one skipped slot within the packet
+(interface specification, Shaping).
 
 The link of a cell is written when the next cell is chosen, a cycle after its
 data. A link write that meets a link read waits in a two-entry queue for its

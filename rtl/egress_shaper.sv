@@ -107,10 +107,14 @@ module egress_shaper
     .rst_out_n (apb_rst_n)
   );
 
-  // each fast reset is captured in pclk by an asynchronously asserted
-  // synchronizer of its own, so a pulse shorter than a pclk period is still seen
+  // Each fast reset is captured in pclk by an asynchronously asserted
+  // synchronizer of its own, so that a pulse shorter than a pclk period is
+  // still seen. The capture reaches only a second synchronizer, and the APB
+  // side uses its output, which changes only at pclk edges.
   logic core_rst_seen_n;
   logic mac_rst_seen_n;
+  logic core_rst_pclk_n;
+  logic mac_rst_pclk_n;
 
   es_reset_sync u_core_reset_capture (
     .clk       (pclk_tree),
@@ -124,6 +128,23 @@ module egress_shaper
     .rst_in_n  (rst_mac_n),
     .scan_mode (scan_mode),
     .rst_out_n (mac_rst_seen_n)
+  );
+
+  es_sync #(.WIDTH(2)) u_fast_reset_apb_sync (
+    .clk   (pclk_tree),
+    .rst_n (1'b1),
+    .d     ({core_rst_seen_n, mac_rst_seen_n}),
+    .q     ({core_rst_pclk_n, mac_rst_pclk_n})
+  );
+
+  // rst_core_n is captured in clk_mac too, for the egress
+  logic core_rst_seen_mac_n;
+
+  es_reset_sync u_core_reset_capture_mac (
+    .clk       (clk_mac_tree),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_rst_seen_mac_n)
   );
 
   // handshake resets of the fast ends
@@ -179,8 +200,8 @@ module egress_shaper
   es_apb_regs u_apb_regs (
     .clk                  (pclk_tree),
     .apb_rst_n            (apb_rst_n),
-    .core_rst_seen_n      (core_rst_seen_n),
-    .mac_rst_seen_n       (mac_rst_seen_n),
+    .core_rst_seen_n      (core_rst_pclk_n),
+    .mac_rst_seen_n       (mac_rst_pclk_n),
     .scan_en              (scan_en),
     .apb_psel             (apb_psel),
     .apb_penable          (apb_penable),
@@ -346,6 +367,7 @@ module egress_shaper
   logic             ef_push;
   es_egress_entry_t ef_entry;
   logic [2:0]       ef_free;
+  logic             egress_reset;
 
   assign first_beat_started = ef_push && ef_entry.sop;
 
@@ -353,8 +375,8 @@ module egress_shaper
     .NUM_BANKS (NUM_BANKS)
   ) u_buffer (
     .clk         (clk_core_tree),
-    .core_rst_n  (core_rst_n),
-    .mac_rst_n   (mac_rst_n),
+    .core_rst_n   (core_rst_n),
+    .egress_reset (egress_reset),
     .scan_en     (scan_en),
     .wr_valid    (wr_valid),
     .wr_data     (wr_data),
@@ -377,12 +399,13 @@ module egress_shaper
   es_egress u_egress (
     .clk_core      (clk_core_tree),
     .clk_mac       (clk_mac_tree),
-    .core_rst_n    (core_rst_n),
+    .core_rst_seen_n (core_rst_seen_mac_n),
     .mac_rst_n     (mac_rst_n),
     .scan_en       (scan_en),
     .ef_push       (ef_push),
     .ef_entry      (ef_entry),
     .ef_free       (ef_free),
+    .egress_reset  (egress_reset),
     .cfg_mac_valid (cfg_mac_valid),
     .cfg_hold      (cfg_hold),
     .cfg_rate      (cfg_rate),

@@ -76,6 +76,7 @@ module es_apb_regs (
   logic        evaluate;
   logic        complete;
   logic        write_commit;
+  logic        image_reset;
 
   logic [26:0] write_mask;
   logic [31:0] read_data;
@@ -140,9 +141,12 @@ module es_apb_regs (
                       | (apb_pwrite & hit_snapshot & snapshot_busy)
                       | (!apb_pwrite & core_snapshot_read & snapshot_busy));
 
+  // The response is decided one cycle ahead and registered. A write takes
+  // effect at the edge that completes the access, and only if that response
+  // carries no error, so an access that a reset cuts changes nothing.
   assign evaluate     = apb_psel & (!apb_penable | !response_ready);
   assign complete     = evaluate & !access_wait & apb_rst_n;
-  assign write_commit = complete & apb_pwrite & !access_error;
+  assign write_commit = apb_psel & apb_penable & apb_pready & apb_pwrite & !response_error;
 
   assign write_mask = {{3{apb_pstrb[3]}}, {8{apb_pstrb[2]}}, {8{apb_pstrb[1]}}, {8{apb_pstrb[0]}}};
 
@@ -211,6 +215,13 @@ module es_apb_regs (
     end
   end
 
+  // The images return to their reset values one pclk cycle into an APB
+  // reset. A fast end sees the reset a few of its own cycles after it is
+  // asserted, and an image that it loads until then must still be held.
+  always_ff @(posedge clk) begin
+    image_reset <= !apb_rst_n;
+  end
+
   // mac image
   logic        mac_ctrl_enable;
   logic        rate_enable;
@@ -222,9 +233,9 @@ module es_apb_regs (
   logic [23:0] rate_next;
   logic [19:0] depth_next;
 
-  assign mac_ctrl_enable = (write_commit & hit_mac_ctrl) | !apb_rst_n;
-  assign rate_enable     = (write_commit & hit_rate) | !apb_rst_n;
-  assign depth_enable    = (write_commit & hit_depth) | !apb_rst_n;
+  assign mac_ctrl_enable = (write_commit & hit_mac_ctrl) | image_reset;
+  assign rate_enable     = (write_commit & hit_rate) | image_reset;
+  assign depth_enable    = (write_commit & hit_depth) | image_reset;
 
   assign hold_next  = (image_hold & ~write_mask[0]) | (apb_pwdata[0] & write_mask[0]);
   assign rate_next  = (image_rate & ~write_mask[23:0]) | (apb_pwdata[23:0] & write_mask[23:0]);
@@ -235,7 +246,7 @@ module es_apb_regs (
   es_clock_gate u_cg_depth    (.clk(clk), .enable(depth_enable),    .test_enable(scan_en), .gated_clk(depth_clk));
 
   always_ff @(posedge mac_ctrl_clk) begin
-    if (!apb_rst_n) begin
+    if (image_reset) begin
       image_hold <= 1'b0;
     end else begin
       image_hold <= hold_next;
@@ -243,7 +254,7 @@ module es_apb_regs (
   end
 
   always_ff @(posedge rate_clk) begin
-    if (!apb_rst_n) begin
+    if (image_reset) begin
       image_rate <= 24'h80_0000;
     end else begin
       image_rate <= rate_next;
@@ -251,7 +262,7 @@ module es_apb_regs (
   end
 
   always_ff @(posedge depth_clk) begin
-    if (!apb_rst_n) begin
+    if (image_reset) begin
       image_depth <= 20'h0_4000;
     end else begin
       image_depth <= depth_next;
@@ -263,13 +274,13 @@ module es_apb_regs (
   logic        smooth_clk;
   logic [3:0]  smooth_next;
 
-  assign smooth_enable = (write_commit & hit_smooth) | !apb_rst_n;
+  assign smooth_enable = (write_commit & hit_smooth) | image_reset;
   assign smooth_next   = (image_smooth_weight & ~write_mask[3:0]) | (apb_pwdata[3:0] & write_mask[3:0]);
 
   es_clock_gate u_cg_smooth (.clk(clk), .enable(smooth_enable), .test_enable(scan_en), .gated_clk(smooth_clk));
 
   always_ff @(posedge smooth_clk) begin
-    if (!apb_rst_n) begin
+    if (image_reset) begin
       image_smooth_weight <= 4'd4;
     end else begin
       image_smooth_weight <= smooth_next;
@@ -282,12 +293,12 @@ module es_apb_regs (
     logic [10:0] trim;
     logic [10:0] drop;
 
-    assign enable = (write_commit & hit_class_thr & class_index == 2'(c)) | !apb_rst_n;
+    assign enable = (write_commit & hit_class_thr & class_index == 2'(c)) | image_reset;
 
     es_clock_gate u_cg (.clk(clk), .enable(enable), .test_enable(scan_en), .gated_clk(gated_clk));
 
     always_ff @(posedge gated_clk) begin
-      if (!apb_rst_n) begin
+      if (image_reset) begin
         trim <= 11'h7ff;
         drop <= 11'h7ff;
       end else begin
@@ -306,12 +317,12 @@ module es_apb_regs (
     logic [13:0] snap;
     logic [1:0]  traffic_class;
 
-    assign enable = (write_commit & hit_port_cfg & port_index == 4'(p)) | !apb_rst_n;
+    assign enable = (write_commit & hit_port_cfg & port_index == 4'(p)) | image_reset;
 
     es_clock_gate u_cg (.clk(clk), .enable(enable), .test_enable(scan_en), .gated_clk(gated_clk));
 
     always_ff @(posedge gated_clk) begin
-      if (!apb_rst_n) begin
+      if (image_reset) begin
         snap          <= 14'h2600;
         traffic_class <= 2'd0;
       end else begin
@@ -380,7 +391,6 @@ module es_apb_regs (
     end
   end
 
-  // the captured reset takes effect at once, ahead of the ready flops
   assign core_available = core_ready & core_rst_seen_n;
   assign mac_available  = mac_ready & mac_rst_seen_n;
 

@@ -5,7 +5,7 @@ module es_buffer
 ) (
   input  logic             clk,
   input  logic             core_rst_n,
-  input  logic             mac_rst_n,
+  input  logic             egress_reset,
   input  logic             scan_en,
 
   input  logic             wr_valid,
@@ -129,7 +129,7 @@ module es_buffer
   ) u_read_engine (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
-    .mac_rst_n       (mac_rst_n),
+    .egress_reset    (egress_reset),
     .scan_en         (scan_en),
     .buffer_init     (buffer_init),
     .slot            (slot),

@@ -59,7 +59,9 @@ module es_config_sync #(
     end
   end
 
-  assign load = (request_sync ^ request_seen) & dest_handshake_rst_n;
+  // The clock gate's enable comes from registers alone. The reset clears
+  // them at the next edge, and an image loaded at that edge is still held.
+  assign load = request_sync ^ request_seen;
 
   // image capture, held stable by the source while busy
   es_clock_gate u_cg_config (

@@ -17,6 +17,8 @@ module es_counters
 
   input  logic [10:0]                   free_cells,
   input  logic [9:0]                    free_desc,
+  input  logic                          buffer_init,
+  input  logic                          cfg_core_valid,
 
   input  logic                          snap_take,
   input  logic                          snap_clear,
@@ -35,6 +37,8 @@ module es_counters
   logic                          counter_clear;
   logic                          snapshot_load;
   logic                          snapshot_clk;
+  logic                          configured;
+  logic                          snapshot_reset;
 
   assign counter_clear = snap_take & snap_clear;
 
@@ -68,7 +72,20 @@ module es_counters
   end
 
   // snapshot registers
-  assign snapshot_load = snap_take | !core_rst_n;
+  // A clk_core reset clears them when the configuration first arrives after
+  // it. The APB side sends it only once it has seen the reset, and from then
+  // until the domain is ready it answers their reads with an error, so that
+  // no read finds them changing.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      configured <= 1'b0;
+    end else begin
+      configured <= cfg_core_valid;
+    end
+  end
+
+  assign snapshot_reset = cfg_core_valid && !configured;
+  assign snapshot_load = snap_take | snapshot_reset;
 
   es_clock_gate u_cg_snapshot (
     .clk         (clk),
@@ -78,13 +95,14 @@ module es_counters
   );
 
   always_ff @(posedge snapshot_clk) begin
-    if (!core_rst_n) begin
+    if (snapshot_reset) begin
       snap_counts <= '0;
       snap_used_cells <= 11'd0;
       snap_used_desc <= 10'd0;
     end else begin
       snap_counts <= counter_next;
-      snap_used_cells <= TOTAL_CELLS - free_cells;
+      // the free count reads 0 while the buffer is initialised
+      snap_used_cells <= buffer_init ? 11'd0 : TOTAL_CELLS - free_cells;
       snap_used_desc <= TOTAL_DESC - free_desc;
     end
   end
@@ -98,6 +116,7 @@ module es_counters
     .link_error         (link_error),
     .first_beat_started (first_beat_started),
     .first_beats        (first_beats),
+    .snapshot_reset     (snapshot_reset),
     .snap_take          (snap_take),
     .snap_clear         (snap_clear),
     .snap_lost          (snap_lost)

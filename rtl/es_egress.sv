@@ -3,13 +3,14 @@ module es_egress
 (
   input  logic             clk_core,
   input  logic             clk_mac,
-  input  logic             core_rst_n,
+  input  logic             core_rst_seen_n,
   input  logic             mac_rst_n,
   input  logic             scan_en,
 
   input  logic             ef_push,
   input  es_egress_entry_t ef_entry,
   output logic [2:0]       ef_free,
+  output logic             egress_reset,
 
   input  logic             cfg_mac_valid,
   input  logic             cfg_hold,
@@ -27,7 +28,9 @@ module es_egress
 );
 
   logic             head_valid;
+  logic             head_more;
   logic             head_take;
+  logic             core_reset;
   es_egress_entry_t head_entry;
 
   logic             credit_ok;
@@ -48,15 +51,18 @@ module es_egress
   es_egress_fifo u_fifo (
     .clk_core   (clk_core),
     .clk_mac    (clk_mac),
-    .core_rst_n (core_rst_n),
+    .core_rst_seen_n (core_rst_seen_n),
     .mac_rst_n  (mac_rst_n),
     .scan_en    (scan_en),
     .ef_push    (ef_push),
     .ef_entry   (ef_entry),
     .ef_free    (ef_free),
-    .head_take  (head_take),
-    .head_valid (head_valid),
-    .head_entry (head_entry)
+    .head_take    (head_take),
+    .head_valid   (head_valid),
+    .head_more    (head_more),
+    .head_entry   (head_entry),
+    .core_reset   (core_reset),
+    .egress_reset (egress_reset)
   );
 
   es_shaper u_shaper (
@@ -74,9 +80,10 @@ module es_egress
   es_trailer_merge u_merge (
     .clk_mac        (clk_mac),
     .mac_rst_n      (mac_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_reset     (core_reset),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
+    .head_more      (head_more),
     .head_entry     (head_entry),
     .head_take      (head_take),
     .credit_ok      (credit_ok),

@@ -3,7 +3,7 @@ module es_egress_fifo
 (
   input  logic             clk_core,
   input  logic             clk_mac,
-  input  logic             core_rst_n,
+  input  logic             core_rst_seen_n,
   input  logic             mac_rst_n,
   input  logic             scan_en,
 
@@ -13,13 +13,18 @@ module es_egress_fifo
 
   input  logic             head_take,
   output logic             head_valid,
-  output es_egress_entry_t head_entry
+  output logic             head_more,
+  output es_egress_entry_t head_entry,
+
+  output logic             core_reset,
+  output logic             egress_reset
 );
 
   localparam int ENTRIES = 4;
   localparam int PLACES = ENTRIES + 1;
 
-  logic             fifo_reset;
+  logic             core_rst_mac_n;
+  logic             read_reset;
   logic [2:0]       write_pointer;
   logic [2:0]       write_pointer_next;
   logic [2:0]       read_pointer;
@@ -32,15 +37,31 @@ module es_egress_fifo
   es_egress_entry_t stored [ENTRIES];
   es_egress_entry_t head_source;
 
-  // Either fast-domain reset clears both pointers, so that the two sides
-  // never come out of a reset of one domain with different views.
-  assign fifo_reset = !core_rst_n || !mac_rst_n;
+  // FIFO reset
+  // rst_core_n, captured in clk_mac with an asynchronous assertion, passes a
+  // second synchronizer. Either fast reset then sets egress_reset, a clk_mac
+  // register that both sides of the FIFO and the read engine follow, so both
+  // pointers are cleared and released by the same register, also where it
+  // takes rst_mac_n an edge late.
+  es_sync #(.WIDTH(1)) u_core_reset_sync (
+    .clk   (clk_mac),
+    .rst_n (1'b1),
+    .d     (core_rst_seen_n),
+    .q     (core_rst_mac_n)
+  );
+
+  assign core_reset = !core_rst_mac_n;
+  assign read_reset = !mac_rst_n || core_reset;
+
+  always_ff @(posedge clk_mac) begin
+    egress_reset <= read_reset;
+  end
 
   // write side
   assign write_pointer_next = write_pointer + 3'(ef_push);
 
   always_ff @(posedge clk_core) begin
-    if (fifo_reset) begin
+    if (egress_reset) begin
       write_pointer <= '0;
     end else begin
       write_pointer <= write_pointer_next;
@@ -76,13 +97,18 @@ module es_egress_fifo
   // lands on a clk_mac edge.
   assign head_source = fifo_empty ? ef_entry : stored[read_pointer[1:0]];
 
+  // head_more tells that an entry waits behind the head register after
+  // this edge. A push at the clk_core edge between two clk_mac edges is seen
+  // one clk_mac cycle later.
   always_ff @(posedge clk_mac) begin
-    if (fifo_reset) begin
+    if (egress_reset) begin
       read_pointer <= '0;
       head_valid <= 1'b0;
+      head_more <= 1'b0;
     end else begin
       read_pointer <= read_pointer_next;
       head_valid <= head_load || (head_valid && !head_take);
+      head_more <= write_pointer_next != read_pointer_next;
     end
   end
 
@@ -106,7 +132,7 @@ module es_egress_fifo
   assign used_next = (write_pointer_next - read_pointer) + 3'(head_valid && !head_take);
 
   always_ff @(posedge clk_core) begin
-    if (fifo_reset) begin
+    if (egress_reset) begin
       ef_free <= 3'(PLACES);
     end else begin
       ef_free <= 3'(PLACES) - used_next;
@@ -115,12 +141,12 @@ module es_egress_fifo
 
   // invariants
   no_push_when_full : assert property (
-    @(posedge clk_core) disable iff (fifo_reset)
+    @(posedge clk_core) disable iff (egress_reset !== 1'b0)
     ef_push |-> (write_pointer - read_pointer) != 3'(ENTRIES)
   );
 
   entries_within_depth : assert property (
-    @(posedge clk_core) disable iff (fifo_reset)
+    @(posedge clk_core) disable iff (egress_reset !== 1'b0)
     (write_pointer - read_pointer) <= 3'(ENTRIES)
   );
 

@@ -126,6 +126,8 @@ module es_front
     .first_beats        (first_beats),
     .free_cells      (free_cells),
     .free_desc       (free_desc),
+    .buffer_init     (buffer_init),
+    .cfg_core_valid  (cfg_core_valid),
     .snap_take       (snap_take),
     .snap_clear      (snap_clear),
     .snap_counts     (snap_counts),

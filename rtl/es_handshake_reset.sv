@@ -11,16 +11,26 @@ module es_handshake_reset #(
   localparam int COUNT_BITS = $clog2(HOLD_CYCLES + 1);
   localparam logic [COUNT_BITS-1:0] HOLD_LAST = COUNT_BITS'(HOLD_CYCLES);
 
+  logic                  remote_rst_seen_n;
   logic                  remote_rst_n;
   logic [COUNT_BITS-1:0] hold_count;
   logic                  hold_done;
 
   // remote reset capture
+  // The capture is asserted asynchronously so that a short pulse is seen, and
+  // reaches only the second synchronizer, whose output changes at clock edges.
   es_reset_sync u_remote_reset_sync (
     .clk       (clk),
     .rst_in_n  (remote_rst_in_n),
     .scan_mode (scan_mode),
-    .rst_out_n (remote_rst_n)
+    .rst_out_n (remote_rst_seen_n)
+  );
+
+  es_sync #(.WIDTH(1)) u_remote_reset_resync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (remote_rst_seen_n),
+    .q     (remote_rst_n)
   );
 
   // the handshake end stays cleared for HOLD_CYCLES after both resets
@@ -38,7 +48,7 @@ module es_handshake_reset #(
     end
   end
 
-  // asynchronous assertion, release after the hold
+  // own reset asserted at once, release after the hold
   assign handshake_rst_n = hold_done & rst_n & remote_rst_n;
 
 endmodule

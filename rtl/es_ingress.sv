@@ -24,20 +24,25 @@ module es_ingress (
   output logic [3:0]    beat_port
 );
 
+  logic ready;
   logic accept;
   logic beat_clk;
 
+  // The reset is asserted between clock edges, and the register below falls
+  // only at the next edge. The asserted reset holds in_ready low at once, so
+  // that the fabric keeps a beat offered at that edge.
+  assign in_ready = ready & core_rst_n;
   assign accept = in_valid & in_ready;
 
   // ready and framing
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      in_ready <= 1'b0;
+      ready <= 1'b0;
       beat_valid <= 1'b0;
       beat_sop <= 1'b0;
       beat_eop <= 1'b0;
     end else begin
-      in_ready <= !buffer_init && cfg_core_valid;
+      ready <= !buffer_init && cfg_core_valid;
       beat_valid <= accept;
       beat_sop <= in_sop;
       beat_eop <= in_eop;

@@ -10,6 +10,7 @@ module es_lost_count (
 
   input  logic        snap_take,
   input  logic        snap_clear,
+  input  logic        snapshot_reset,
   output logic [31:0] snap_lost
 );
 
@@ -134,7 +135,7 @@ module es_lost_count (
   end
 
   // snapshot register
-  assign snapshot_load = take_earlier | !core_rst_n;
+  assign snapshot_load = take_earlier | snapshot_reset;
 
   es_clock_gate u_cg_snapshot (
     .clk         (clk),
@@ -144,7 +145,7 @@ module es_lost_count (
   );
 
   always_ff @(posedge snapshot_clk) begin
-    if (!core_rst_n) begin
+    if (snapshot_reset) begin
       snap_lost <= 32'd0;
     end else begin
       snap_lost <= lost_next;

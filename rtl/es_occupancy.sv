@@ -46,9 +46,18 @@ module es_occupancy
 
   always_ff @(posedge clk) begin
     weight <= cfg_smooth_weight;
-    used_scaled <= 26'({used_cells, 15'b0} >> cfg_smooth_weight);
     fraction_mask <= 15'((16'h1 << cfg_smooth_weight) - 16'h1);
     upper_fill <= ~(15'h7fff >> cfg_smooth_weight);
+  end
+
+  // The free count reads 0 until the initialisation's last cycle, while the
+  // buffer is empty, so the used count is held at 0 meanwhile.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || buffer_init) begin
+      used_scaled <= 26'b0;
+    end else begin
+      used_scaled <= 26'({used_cells, 15'b0} >> cfg_smooth_weight);
+    end
   end
 
   // filter loop

@@ -6,7 +6,7 @@ module es_read_engine
 ) (
   input  logic                             clk,
   input  logic                             core_rst_n,
-  input  logic                             mac_rst_n,
+  input  logic                             egress_reset,
   input  logic                             scan_en,
 
   input  logic                             buffer_init,
@@ -193,10 +193,10 @@ module es_read_engine
   // wait for the link result.
   assign merged_info = (!cell_valid && !successor_pending) ? head_desc.info : cell_info;
 
-  // A MAC reset drops the rest of the packet being read, and a new packet
-  // waits until the reset has ended.
-  assign merged_drop = merged_discard || (!merged_sop && (drop_rest || !mac_rst_n));
-  assign merged_hold = merged_sop && !merged_discard && !mac_rst_n;
+  // A reset of the egress drops the rest of the packet being read, and a new
+  // packet waits until the reset has ended.
+  assign merged_drop = merged_discard || (!merged_sop && (drop_rest || egress_reset));
+  assign merged_hold = merged_sop && !merged_discard && egress_reset;
 
   // successor of a cell whose link is known
   assign successor_valid = !merged_last || head_valid;
@@ -320,7 +320,7 @@ module es_read_engine
   always_ff @(posedge clk) begin
     if (!core_rst_n || link_error) begin
       drop_rest <= 1'b0;
-    end else if (!mac_rst_n) begin
+    end else if (egress_reset) begin
       drop_rest <= 1'b1;
     end else if (consume && merged_sop) begin
       drop_rest <= 1'b0;
@@ -400,7 +400,7 @@ module es_read_engine
 
   // push pipeline: slot, macro output, slice register, egress register
   always_ff @(posedge clk) begin
-    if (!core_rst_n || link_error || !mac_rst_n) begin
+    if (!core_rst_n || link_error || egress_reset) begin
       issue_push <= 1'b0;
       sram_push <= 1'b0;
       slice_push <= 1'b0;
@@ -466,7 +466,7 @@ module es_read_engine
   // egress register
   // After a parity fault the in-flight beats are dropped and one cut entry
   // follows, once the egress FIFO has room for it.
-  assign cut_go = cut_pending && mac_rst_n && !issue_push && !sram_push && !slice_push && ef_free > 3'(ef_push);
+  assign cut_go = cut_pending && !egress_reset && !issue_push && !sram_push && !slice_push && ef_free > 3'(ef_push);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -479,10 +479,10 @@ module es_read_engine
     end else begin
       if (link_fault) begin
         cut_pending <= 1'b1;
-      end else if (cut_go || !mac_rst_n) begin
+      end else if (cut_go || egress_reset) begin
         cut_pending <= 1'b0;
       end
-      ef_push <= (slice_push && mac_rst_n && !link_error) || cut_go;
+      ef_push <= (slice_push && !egress_reset && !link_error) || cut_go;
       egress_sop <= slice_push && slice_sop && !cut_go;
       egress_eop <= slice_push && slice_eop && !cut_go;
       egress_empty <= (slice_push && slice_eop && !cut_go) ? 7'(8'(BEAT_BYTES) - slice_bytes) : 7'd0;
@@ -521,7 +521,7 @@ module es_read_engine
 
   // invariants
   egress_never_overfilled : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !mac_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || egress_reset)
     ef_push |-> ef_free != 3'd0
   );
 

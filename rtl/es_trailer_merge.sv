@@ -3,10 +3,11 @@ module es_trailer_merge
 (
   input  logic             clk_mac,
   input  logic             mac_rst_n,
-  input  logic             core_rst_n,
+  input  logic             core_reset,
   input  logic             scan_en,
 
   input  logic             head_valid,
+  input  logic             head_more,
   input  es_egress_entry_t head_entry,
   output logic             head_take,
 
@@ -51,7 +52,6 @@ module es_trailer_merge
   logic         extra_clk;
 
   // head decode
-  logic        core_reset;
   logic        serve_head;
   logic        send_extra;
   logic        send_truncate;
@@ -83,17 +83,16 @@ module es_trailer_merge
   logic [127:0] trailer_lane;
   logic [1023:0] merged_data;
 
-  assign core_reset = !core_rst_n;
-
   // beat selection
-  // The spilled trailer beat and a pending truncation go first. A clk_core
-  // reset blocks only the handshake terms, so that the beat's data path
-  // stays a clk_mac path and does not start at the clk_core reset.
+  // The spilled trailer beat and a pending truncation go first. A packet of
+  // more than one beat starts only once its second entry waits behind the
+  // head, because the read engine delivers the second cell of an idle start
+  // one slot late and the gap would otherwise reach the port.
   assign send_extra = extra_pending;
   assign serve_head = head_valid && !extra_pending && !truncate_pending;
   assign end_open_packet = serve_head && packet_open && (head_entry.cut || head_entry.sop);
   assign send_truncate = (truncate_pending && !extra_pending) || end_open_packet;
-  assign send_normal = serve_head && !head_entry.cut && (packet_open ? !head_entry.sop : head_entry.sop && credit_ok);
+  assign send_normal = serve_head && !head_entry.cut && (packet_open ? !head_entry.sop : head_entry.sop && credit_ok && (head_entry.eop || head_more));
   assign drop_entry = serve_head && !packet_open && (head_entry.cut || !head_entry.sop);
 
   assign beat_valid = beat_ready && (send_extra || (truncate_pending && !extra_pending) || (!core_reset && (end_open_packet || send_normal)));
@@ -248,7 +247,7 @@ module es_trailer_merge
 
   // invariants
   no_start_inside_packet : assert property (
-    @(posedge clk_mac) disable iff (!mac_rst_n || !core_rst_n)
+    @(posedge clk_mac) disable iff (!mac_rst_n || core_reset)
     head_valid && !head_entry.cut && head_entry.sop |-> !packet_open
   );
 

@@ -17,12 +17,22 @@ module counters_tb;
 
   logic [10:0] free_cells = 11'(4 * BANK_CELLS);
   logic [9:0]  free_desc = 10'(DESC_ENTRIES);
+  logic        buffer_init = 1'b0;
+  logic        cfg_core_valid;
+
+  logic       link_error = 1'b0;
+  logic       first_beat_started = 1'b0;
+  logic [2:0] first_beats = 3'd0;
 
   logic                          snap_take = 1'b0;
   logic                          snap_clear = 1'b0;
   logic [NUM_COUNTERS-1:0][31:0] snap_counts;
   logic [10:0]                   snap_used_cells;
   logic [9:0]                    snap_used_desc;
+  logic [31:0]                   snap_lost;
+
+  // the configuration arrives with the release of the reset
+  assign cfg_core_valid = core_rst_n;
 
   es_counters #(
     .NUM_BANKS (4)

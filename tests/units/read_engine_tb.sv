@@ -9,12 +9,13 @@ module read_engine_tb;
 
   logic clk = 1'b0;
   logic core_rst_n = 1'b0;
-  logic mac_rst_n = 1'b1;
+  logic egress_reset = 1'b0;
   logic scan_en = 1'b0;
 
   logic buffer_init;
   logic slot;
   logic link_error;
+  logic [2:0] first_beats;
 
   logic                  head_valid = 1'b0;
   logic [ENTRY_BITS-1:0] head_entry = '0;

@@ -16,7 +16,7 @@ rtl=${UNITS_RTL:-$root/rtl}
 
 # unit sources
 declare -A sources=(
-  [counters]="es_pkg.sv es_clock_gate.sv es_counters.sv"
+  [counters]="es_pkg.sv es_clock_gate.sv es_lost_count.sv es_counters.sv"
   [read_engine]="es_pkg.sv es_clock_gate.sv es_read_engine.sv"
 )
 
