@@ -36,7 +36,7 @@ CHECKED_GDS := gds
 .PHONY: ci-function ci-layout ci-signoff-layout views views-check clock-to-output branch-proofs unit-tests clock-picture routed-evening clock-levels \
 	hold-parts hold-correlation scan-hops clock-trade
 .PHONY: all synth floorplan place cts route clock repair gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
-	bench model xcheck early equiv equiv-routed ci signoff clean
+	bench reset-split model xcheck early equiv equiv-routed ci signoff clean
 
 all: place
 
@@ -284,6 +284,23 @@ bench:
 	echo "$$((number - failed)) passed, $$failed failed"; \
 	[ $$number -gt 0 ] && [ $$failed -eq 0 ]
 
+# the reset of one fast domain split inside the other, emulated by holding
+# the flops that its asynchronous assertion reaches; a build of its own,
+# since the sign-off bench may not reach inside the design
+SPLIT_TESTS := reset_core_split reset_mac_split
+reset-split:
+	@mkdir -p $(BUILD)/reset_split
+	@failed=0; \
+	for test in $(SPLIT_TESTS); do \
+		log=$(BUILD)/reset_split/$$test.log; \
+		$(SIM4) $(RTL) $(MODELS) $(BENCH_FILES) --top $(BENCH_TOP) +define+ES_SPLIT_EMULATION $(SPLIT_DEFINES) \
+			+test=$$test +period_ns=$(FIRST_PERIOD) > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass: $$test"; \
+		else echo "FAIL: $$test (exit $$status, $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
 model:
 	$(PYTHON) -m pytest -q model
 
@@ -317,6 +334,7 @@ ci-function:
 	$(MAKE) --no-print-directory model
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory unit-tests
+	$(MAKE) --no-print-directory reset-split
 	$(MAKE) --no-print-directory branch-proofs
 
 ci-layout: repair

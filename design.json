@@ -91,14 +91,14 @@
       "+test=latency,link_parity +link_flip_cycle=5600",
       "+test=trailer",
       "+test=admission",
-      "+test=apb,link_snapshot_clear +link_flip_cycle=22792",
-      "+test=reset_core,reset_core_chain",
+      "+test=apb,link_snapshot_clear,config_timing +link_flip_cycle=22792",
+      "+test=reset_core,reset_core_chain,reset_core_ingress",
       "+test=reset_mac,link_parity +link_flip_cycle=23000",
-      "+test=reset_apb,link_snapshot,lost_resets +link_flip_cycle=12792",
-      "+test=fill",
+      "+test=reset_apb,link_snapshot,lost_resets,reset_apb_access +link_flip_cycle=12792",
+      "+test=fill,reset_core_init",
       "+test=overload +seed=1",
       "+test=overload +seed=2",
-      "+test=shaper"
+      "+test=shaper,egress_gap"
     ]
   },
   "spec": "doc/plan.rst",

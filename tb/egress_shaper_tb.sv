@@ -84,7 +84,14 @@ module egress_shaper_tb;
   logic [31:0]   scan_in;
   wire  [31:0]   scan_out;
 
+  // a build with ES_NUM_BANKS set runs the block at that bank count
+`ifdef ES_NUM_BANKS
+  egress_shaper #(
+    .NUM_BANKS (`ES_NUM_BANKS)
+  ) dut (
+`else
   egress_shaper dut (
+`endif
     .clk_core      (clk_core),
     .clk_mac       (clk_mac),
     .pclk          (pclk),
@@ -390,6 +397,7 @@ module egress_shaper_tb;
     bit          link_lost;
     int          first_beat;
     longint      accept_ps;
+    int          snap_other;
   } packet_t;
 
   packet_t pending [$];
@@ -510,6 +518,16 @@ module egress_shaper_tb;
   longint write_cycles = 0;
   longint write_beats = 0;
 
+  // in_ready at the first clk_core edge of rst_core_n, and the heads offered there
+  bit ready_strict = 0;
+  bit reoffered [logic [63:0]];
+  int reoffer_count = 0;
+
+  // snap length of one port while a write changes it
+  int snap_watch_port = -1;
+  int snap_watch_other = 0;
+  int snap_watch_old = 0;
+
   // link parity error, seen at the port as in_ready falling without a reset
   // STATUS.link_error is expected clear (0), set (1), or either (2) while the
   // error crosses into pclk.
@@ -543,6 +561,8 @@ module egress_shaper_tb;
       in_packet.port = int'(in_port);
       in_packet.class_index = use_class(int'(in_port));
       in_packet.snap = use_snap(int'(in_port));
+      if (int'(in_port) == snap_watch_port)
+        in_packet.snap_other = in_packet.snap == snap_watch_other ? snap_watch_old : snap_watch_other;
       in_packet.verdict = predict_verdict(in_packet.class_index);
       if (verdict_by_timestamp.exists(in_timestamp)) begin
         in_packet.verdict = verdict_by_timestamp[in_timestamp];
@@ -595,6 +615,15 @@ module egress_shaper_tb;
     if (checks_on) begin
       if (core_reset_edges >= 2 && in_ready !== 1'b0)
         error("in_ready is not low while rst_core_n is asserted");
+      if (ready_strict && core_reset_edges == 1) begin
+        if (in_ready !== 1'b0)
+          error($sformatf("in_ready is high at the first clk_core edge after rst_core_n was asserted (in_valid %b, in_sop %b)",
+                          in_valid, in_sop));
+        if (in_valid === 1'b1 && in_sop === 1'b1) begin
+          reoffered[in_timestamp] = 1;
+          reoffer_count++;
+        end
+      end
       if (core_reset_edges == 0) begin
         if (in_ready === 1'b1) begin
           if (!in_ready_high && link_error_seen && link_low_cycles < 0)
@@ -644,6 +673,10 @@ module egress_shaper_tb;
   logic previous_sop;
   logic previous_eop;
   longint core_cut_cycle = -1000;
+  // the egress takes rst_core_n through a clk_mac synchronizer, at the second
+  // clk_mac edge after the assertion in a simulation without delays
+  int core_take_edges = 2;
+  int core_take_countdown = 0;
   int old_packets_after_cut = 0;
   bit cut_strict = 0;
   int cut_bytes = 0;
@@ -661,6 +694,12 @@ module egress_shaper_tb;
   longint shaper_start [$];
   longint shaper_end [$];
   int shaper_bytes [$];
+  bit gap_check = 0;
+  int gap_packets = 0;
+  int gap_last_id = -1;
+  longint snap_log_accept [$];
+  int snap_log_stored [$];
+  bit snap_log_trimmed [$];
 
   function automatic logic [7:0] egress_byte(int position);
     return egress_beats[position >> 7][8 * (position & 127) +: 8];
@@ -708,6 +747,8 @@ module egress_shaper_tb;
     for (int index = 0; index <= found; index++)
       pending.pop_front();
     egress_known = 1;
+    if (reoffered.exists(out_timestamp))
+      reoffered.delete(out_timestamp);
     if (egress_packet.epoch == core_epoch)
       model_sent++;
     if (egress_packet.link_lost)
@@ -720,7 +761,8 @@ module egress_shaper_tb;
       error($sformatf("packet %0d was sent although it must be dropped", egress_packet.id));
     if (out_port !== 4'(egress_packet.port))
       error($sformatf("packet %0d leaves with out_port %0d, expected %0d", egress_packet.id, out_port, egress_packet.port));
-    if (egress_packet.epoch != core_epoch && egress_start_cycle > core_cut_cycle + (cut_strict ? 0 : 1))
+    if (egress_packet.epoch != core_epoch && core_take_countdown == 0 &&
+        egress_start_cycle > core_cut_cycle + (cut_strict ? 0 : 1))
       error($sformatf("packet %0d had not started at the rst_core_n reset but was sent after it", egress_packet.id));
     if (mac_loss_window) begin
       mac_loss_window = 0;
@@ -808,6 +850,10 @@ module egress_shaper_tb;
                       (stored == trim_length && trimmed == (egress_packet.length > egress_packet.snap));
         default: good = 0;
       endcase
+      // a packet that met a change of its snap length may have either
+      if (!good && egress_packet.snap_other > 0 && (egress_packet.verdict == V_TRIM || egress_packet.verdict == V_ANY))
+        good = stored == min_int(egress_packet.length, egress_packet.snap_other) &&
+               trimmed == (egress_packet.length > egress_packet.snap_other);
       if (!good)
         error($sformatf("packet %0d (port %0d, class %0d, %0d bytes, snap %0d, verdict %0d): %0d bytes sent, trimmed flag %0d",
                         egress_packet.id, egress_packet.port, egress_packet.class_index, egress_packet.length, egress_packet.snap,
@@ -824,6 +870,11 @@ module egress_shaper_tb;
         count(egress_packet, K_TRIM);
         packets_trimmed++;
       end
+    end
+    if (egress_packet.snap_other > 0) begin
+      snap_log_accept.push_back(egress_packet.accept_ps);
+      snap_log_stored.push_back(stored);
+      snap_log_trimmed.push_back(trimmed);
     end
     if (shaper_log) begin
       shaper_start.push_back(egress_start_cycle);
@@ -927,8 +978,13 @@ module egress_shaper_tb;
   function automatic void egress_edge();
     bit transfer = out_valid === 1'b1 && out_ready === 1'b1;
     bit core_low = rst_core_n !== 1'b1;
-    bit cut_now = core_low && !core_low_previous;
+    bit cut_now;
+    if (core_low && !core_low_previous)
+      core_take_countdown = core_take_edges + 1;
     core_low_previous = core_low;
+    cut_now = core_take_countdown == 1;
+    if (core_take_countdown > 0)
+      core_take_countdown--;
     if (cut_now) begin
       core_cut_cycle = mac_cycle;
       old_packets_after_cut = 0;
@@ -943,6 +999,16 @@ module egress_shaper_tb;
       else if (out_data !== previous_data || out_sop !== previous_sop || out_eop !== previous_eop ||
                out_empty !== previous_empty || out_timestamp !== previous_timestamp || out_port !== previous_port)
         error("egress beat changed while out_ready was low");
+    end
+    if (gap_check && egress_open && egress_known && out_ready === 1'b1 && out_valid !== 1'b1 && mac_reset_edges == 0 &&
+        egress_packet.id != gap_last_id) begin
+      gap_last_id = egress_packet.id;
+      gap_packets++;
+      if (gap_packets == 1)
+        error($sformatf("packet %0d paused: out_valid low after beat %0d while out_ready is high", egress_packet.id,
+                        egress_beats.size()));
+      else
+        note($sformatf("packet %0d paused after beat %0d as well", egress_packet.id, egress_beats.size()));
     end
     if (out_valid === 1'b1) begin
       if (out_eop !== 1'b1 && out_empty !== 7'd0)
@@ -1276,6 +1342,7 @@ module egress_shaper_tb;
   endfunction
 
   realtime apb_end_time = -1.0;
+  realtime apb_complete_time = -1.0;
 
   // a request posted as the previous transfer ends follows it without an idle cycle
   initial begin : apb_server
@@ -1299,8 +1366,10 @@ module egress_shaper_tb;
       waits = 0;
       forever begin
         @(posedge pclk);
-        if (apb_pready === 1'b1)
+        if (apb_pready === 1'b1) begin
+          apb_complete_time = $realtime;
           break;
+        end
         waits++;
         if (waits > apb_wait_limit) begin
           error($sformatf("APB access to %h waits more than %0d pclk cycles", apb_request_address, apb_wait_limit));
@@ -1562,8 +1631,8 @@ module egress_shaper_tb;
     wait_config_idle();
   endtask
 
-  task automatic assert_core_reset();
-    #(0.211);
+  task automatic assert_core_reset(real delay = 0.211);
+    #(delay);
     rst_core_n = 1'b0;
     core_state = S_UNKNOWN;
     fork
@@ -1583,8 +1652,8 @@ module egress_shaper_tb;
     load_core_config();
   endtask
 
-  task automatic assert_mac_reset();
-    #(0.097);
+  task automatic assert_mac_reset(real delay = 0.097);
+    #(delay);
     rst_mac_n = 1'b0;
     mac_state = S_UNKNOWN;
     fork
@@ -3233,6 +3302,509 @@ module egress_shaper_tb;
     snapshot(0, 1);
   endtask
 
+  // every configuration register back to its reset value, in the APB image and in use
+  task automatic config_to_reset();
+    logic [11:0] address;
+    for (int index = 0; index < 1024; index++) begin
+      address = 12'(index * 4);
+      if ((is_core_config(address) || is_mac_config(address)) &&
+          (image_reg[index] !== reg_reset_value(address) || use_reg[index] !== reg_reset_value(address)))
+        reg_write(address, reg_reset_value(address));
+    end
+    wait_config_idle();
+  endtask
+
+  // a packet started on the egress runs at one beat a clk_mac cycle
+  // Offers 200 to 203 clk_core cycles apart put the accepting edge at every
+  // phase of clk_mac and of the read slots.
+  task automatic test_egress_gap();
+    int out_before;
+    longint next_offer;
+    start_up();
+    config_to_reset();
+    deterministic = 1;
+    occupancy_bound = 64;
+    ready_forced = 1;
+    ready_value = 1;
+    drain();
+    out_before = packets_out;
+    gap_packets = 0;
+    gap_check = 1;
+    core_sync();
+    for (int index = 0; index < 16; index++) begin
+      next_offer = core_cycle + longint'(200 + index % 4);
+      send_packet(1, 640);
+      while (core_cycle < next_offer)
+        core_wait(1);
+    end
+    drain();
+    gap_check = 0;
+    ready_forced = 0;
+    if (gap_packets > 0)
+      error($sformatf("egress_gap: %0d of %0d packets paused inside the packet", gap_packets, packets_out - out_before));
+    if (packets_out - out_before != 16)
+      error($sformatf("egress_gap: %0d of 16 packets left", packets_out - out_before));
+    snapshot(0, 1);
+  endtask
+
+  // a configuration write acts once it completes, and within a few clk_core cycles of that
+  // Every class trims, so the snap length of port 12 decides each packet. The
+  // limit in clk_core cycles after the completing pclk edge is +config_cycles.
+  task automatic test_config_timing();
+    int limit_cycles = 4;
+    int early = 0;
+    int late = 0;
+    int between = 0;
+    real complete_ps;
+    void'($value$plusargs("config_cycles=%d", limit_cycles));
+    start_up();
+    config_to_reset();
+    for (int c = 0; c < 4; c++)
+      set_class(c, 0, 2047);
+    set_port(12, MAX_LENGTH, 0);
+    wait_config_idle();
+    deterministic = 1;
+    occupancy_bound = 600;
+    ready_forced = 0;
+    ready_percent = 100;
+    drain();
+    snap_log_accept.delete();
+    snap_log_stored.delete();
+    snap_log_trimmed.delete();
+    snap_watch_port = 12;
+    snap_watch_other = 128;
+    snap_watch_old = MAX_LENGTH;
+    fork
+      begin
+        core_sync();
+        for (int index = 0; index < 160; index++)
+          send_packet(12, 256);
+      end
+      begin
+        core_wait(120);
+        set_port(12, 128, 0);
+      end
+    join
+    complete_ps = apb_complete_time * 1000.0;
+    snap_watch_port = -1;
+    drain();
+    if (apb_last_wait != 0)
+      error($sformatf("config_timing: the write of PORT_CFG12 waited %0d pclk cycles, the test needs none", apb_last_wait));
+    for (int index = 0; index < snap_log_accept.size(); index++) begin
+      real cycles = (real'(snap_log_accept[index]) - complete_ps) / (core_period * 1000.0);
+      if (real'(snap_log_accept[index]) <= complete_ps) begin
+        early++;
+        if (snap_log_trimmed[index])
+          error($sformatf("config_timing: a head accepted %0.1f clk_core cycles before the completing pclk edge left trimmed to %0d bytes",
+                          -cycles, snap_log_stored[index]));
+      end else if (cycles > real'(limit_cycles) + 0.001) begin
+        late++;
+        if (!snap_log_trimmed[index])
+          error($sformatf("config_timing: a head accepted %0.1f clk_core cycles after the completing pclk edge left whole (%0d bytes)",
+                          cycles, snap_log_stored[index]));
+      end else begin
+        between++;
+      end
+    end
+    note($sformatf("config_timing: %0d heads before the completing edge, %0d within %0d cycles after it, %0d later",
+                   early, between, limit_cycles, late));
+    if (early < 20 || late < 20)
+      error("config_timing: too few packets on either side of the write");
+    snapshot(0, 1);
+  endtask
+
+  // a SNAPSHOT write that rst_apb_n cuts in its access phase changes nothing
+  task automatic snapshot_write_cut(real cut_ns, real hold_ns);
+    realtime asserted;
+    wait (!apb_request);
+    @(posedge pclk);
+    #(apb_skew);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = A_SNAPSHOT;
+    apb_pwdata = 32'h3;
+    apb_pstrb = 4'hF;
+
+    // the edge that ends the setup phase
+    @(posedge pclk);
+    #(apb_skew);
+    apb_penable = 1'b1;
+    #(cut_ns - apb_skew);
+    rst_apb_n = 1'b0;
+    asserted = $realtime;
+    image_to_reset();
+    @(posedge pclk);
+    if (apb_pready !== 1'b0)
+      error("apb_pready is not low while rst_apb_n is asserted");
+    #(apb_skew);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(hold_ns - ($realtime - asserted));
+    rst_apb_n = 1'b1;
+  endtask
+
+  task automatic test_reset_apb_access();
+    start_up();
+    config_to_reset();
+    deterministic = 1;
+    occupancy_bound = 600;
+    ready_forced = 0;
+    ready_percent = 100;
+    drain();
+    snapshot(1, 1);
+    for (int round = 0; round < 8; round++) begin
+      core_sync();
+      for (int index = 0; index < 20; index++)
+        send_packet(0, 64);
+      drain();
+      note($sformatf("reset_apb_access round %0d: SNAPSHOT take and clear cut by rst_apb_n %0.1f ns after the setup phase ends",
+                     round, 1.5 + 1.0 * round));
+      snapshot_write_cut(1.5 + 1.0 * round, 50.0);
+      wait_status(32'h3, 32'h3, 40, "both fast domains ready after rst_apb_n");
+      wait_config_idle();
+      snapshot(0, 1);
+    end
+    if (snap_value[0][K_ADMIT] !== 32'd160)
+      error($sformatf("reset_apb_access: ADMIT0 reads %0d after 160 packets and eight cut snapshot clears", snap_value[0][K_ADMIT]));
+  endtask
+
+  // the ingress takes no beat once rst_core_n is asserted
+  // The assertion falls between two clk_core edges. The beat offered at the
+  // first edge after it must wait, and a head among them is sent after the reset.
+  task automatic test_reset_core_ingress();
+    real before_edge [6] = '{0.518, 0.100, 0.357, 0.650, 0.020, 0.450};
+    real hold [6] = '{3.0, 50.0, 10.0, 3.0, 20.0, 50.0};
+    start_up();
+    config_to_reset();
+    deterministic = 1;
+    occupancy_bound = 600;
+    ready_forced = 0;
+    ready_percent = 100;
+    ready_strict = 1;
+    for (int round = 0; round < 6; round++) begin
+      reoffered.delete();
+      reoffer_count = 0;
+      fork
+        begin
+          core_sync();
+          for (int index = 0; index < 40; index++)
+            send_packet(index % 16, round % 2 == 0 ? 64 : rand_range(64, 600));
+        end
+        begin
+          repeat (25 + round) @(posedge clk_core);
+          assert_core_reset(core_period - before_edge[round]);
+          #(hold[round]);
+          release_core_reset();
+          wait_status(32'h1, 32'h1, 60, "core_ready after rst_core_n");
+        end
+      join
+      wait_in_ready();
+      drain();
+      if (round % 2 == 0 && reoffer_count == 0)
+        error($sformatf("reset_core_ingress round %0d: no head was offered at the first clk_core edge of the reset", round));
+      foreach (reoffered[timestamp])
+        error($sformatf("reset_core_ingress round %0d: the packet whose head was offered at the first clk_core edge of the reset (timestamp %h) was not sent",
+                        round, timestamp));
+      snapshot(0, 1);
+    end
+    ready_strict = 0;
+  endtask
+
+  // admission and OCCUPANCY right after the buffer initialisation
+  // A 1,000-byte packet offered during the reset is accepted at the first edge
+  // with in_ready high, and the buffer is empty then, so it is stored whole.
+  task automatic init_round(int weight, int trim, real hold_ns, bit stored_before);
+    note($sformatf("reset_core_init: weight %0d, trim threshold %0d, rst_core_n for %0.0f ns, %s stored before", weight, trim,
+                   hold_ns, stored_before ? "six packets" : "nothing"));
+    reg_write(A_SMOOTH, 32'(weight));
+    set_class(0, trim, 2047);
+    set_port(0, 128, 0);
+    wait_config_idle();
+    if (stored_before) begin
+      reg_write(A_MAC_CTRL, 32'h1);
+      wait_config_idle();
+      core_sync();
+      for (int index = 0; index < 6; index++)
+        send_packet(1 + index, 1024 + 100 * index);
+      idle(30);
+    end
+    assert_core_reset();
+    fork
+      begin
+        #(hold_ns);
+        release_core_reset();
+      end
+      begin
+        core_wait(2);
+        send_packet(0, 1000, 0, 0, 0, V_FULL);
+      end
+    join
+    // STATUS shows the reset from the fifth pclk edge after its assertion
+    repeat (5) @(posedge pclk);
+    wait_status(32'h1, 32'h1, 60, "core_ready after rst_core_n");
+    wait_in_ready();
+    ingress_flush();
+    if (stored_before) begin
+      reg_write(A_MAC_CTRL, 32'h0);
+      wait_config_idle();
+    end
+    drain();
+    snapshot(0, 1);
+  endtask
+
+  task automatic occupancy_after_reset(real hold_ns);
+    logic [31:0] data;
+    assert_core_reset();
+    #(hold_ns);
+    release_core_reset();
+    repeat (5) @(posedge pclk);
+    wait_status(32'h1, 32'h1, 60, "core_ready after rst_core_n");
+    reg_write(A_SNAPSHOT, 32'h1);
+    wait_status(32'h10, 32'h0, 30, "the snapshot");
+    reg_read(A_OCCUPANCY, data);
+    if (data !== 32'h0)
+      error($sformatf("OCCUPANCY reads %h in the first snapshot after rst_core_n (%0.0f ns) with no traffic, expected 0",
+                      data, hold_ns));
+    wait_in_ready();
+  endtask
+
+  task automatic test_reset_core_init();
+    start_up();
+    config_to_reset();
+    deterministic = 1;
+    occupancy_bound = 64;
+    ready_forced = 0;
+    ready_percent = 100;
+    drain();
+    init_round(0, 300, 3.0, 0);
+    init_round(0, 300, 200.0, 1);
+    init_round(0, 300, 3.0, 1);
+    init_round(0, 300, 200.0, 0);
+    init_round(2, 100, 3.0, 0);
+    init_round(2, 100, 200.0, 0);
+    occupancy_after_reset(3.0);
+    occupancy_after_reset(200.0);
+    config_to_reset();
+    drain();
+    snapshot(0, 1);
+  endtask
+
+`ifdef ES_SPLIT_EMULATION
+  // reset of one fast domain split inside the other
+  // The reset of one fast domain reaches flops of the other with different
+  // delays, so near an edge some of them see it and some do not. These runs
+  // assert the reset a few picoseconds from an edge E and hold the flops named
+  // below at their values from before E, so that they act as if the reset
+  // reached them on the other side of E. Left out: real wire and clock-tree
+  // delays, every other pair of flops that could split at the same edge, and
+  // metastability (a held flop takes a clean old value and never resolves
+  // late or to the other value). The hierarchical names are those of one
+  // release of the RTL, chosen by ES_SPLIT_RELEASE_1_3.
+`ifdef ES_SPLIT_RELEASE_1_3
+  logic core_split_truncate;
+
+  // clk_mac flops that see rst_core_n after E: the trailer merge's truncation request
+  task automatic core_split_hold();
+    core_split_truncate = dut.u_egress.u_merge.truncate_pending;
+    force dut.u_egress.u_merge.truncate_pending = core_split_truncate;
+  endtask
+
+  task automatic core_split_release();
+    release dut.u_egress.u_merge.truncate_pending;
+  endtask
+
+  logic       mac_split_valid;
+  logic       mac_split_known;
+  logic       mac_split_link;
+  logic       mac_split_successor;
+  logic [9:0] mac_split_address;
+  logic       mac_split_sop;
+  logic       mac_split_discard;
+
+  // a plan cycle that consumes the head cell of a multi-cell packet whose link was read before
+  // With the link already captured, the cell register holds the same values
+  // when it does not consume, so holding it is the outcome of consume = 0.
+  task automatic mac_split_aim(int round);
+    int found = 0;
+    int cycles = 0;
+    forever begin
+      @(posedge clk_core);
+      #(core_period - 0.010);
+      cycles++;
+      if (dut.u_buffer.u_read_engine.plan && dut.u_buffer.u_read_engine.consume && dut.u_buffer.u_read_engine.merged_known &&
+          dut.u_buffer.u_read_engine.merged_sop && !dut.u_buffer.u_read_engine.merged_last &&
+          !dut.u_buffer.u_read_engine.merged_drop && dut.u_buffer.u_read_engine.cell_known) begin
+        found++;
+        if (found > round)
+          break;
+      end
+      if (cycles > 3000) begin
+        error("reset_mac_split: no plan cycle consumed the head cell of a packet whose link was known");
+        break;
+      end
+    end
+  endtask
+
+  // clk_core flops that see rst_mac_n before E: the read engine's cell register
+  task automatic mac_split_hold();
+    mac_split_valid = dut.u_buffer.u_read_engine.cell_valid;
+    mac_split_known = dut.u_buffer.u_read_engine.cell_known;
+    mac_split_link = dut.u_buffer.u_read_engine.link_pending;
+    mac_split_successor = dut.u_buffer.u_read_engine.successor_pending;
+    mac_split_address = dut.u_buffer.u_read_engine.cell_address;
+    mac_split_sop = dut.u_buffer.u_read_engine.cell_sop;
+    mac_split_discard = dut.u_buffer.u_read_engine.cell_discard;
+    force dut.u_buffer.u_read_engine.cell_valid = mac_split_valid;
+    force dut.u_buffer.u_read_engine.cell_known = mac_split_known;
+    force dut.u_buffer.u_read_engine.link_pending = mac_split_link;
+    force dut.u_buffer.u_read_engine.successor_pending = mac_split_successor;
+    force dut.u_buffer.u_read_engine.cell_address = mac_split_address;
+    force dut.u_buffer.u_read_engine.cell_sop = mac_split_sop;
+    force dut.u_buffer.u_read_engine.cell_discard = mac_split_discard;
+  endtask
+
+  task automatic mac_split_release();
+    release dut.u_buffer.u_read_engine.cell_valid;
+    release dut.u_buffer.u_read_engine.cell_known;
+    release dut.u_buffer.u_read_engine.link_pending;
+    release dut.u_buffer.u_read_engine.successor_pending;
+    release dut.u_buffer.u_read_engine.cell_address;
+    release dut.u_buffer.u_read_engine.cell_sop;
+    release dut.u_buffer.u_read_engine.cell_discard;
+  endtask
+`else
+  logic core_split_stage;
+
+  // clk_mac flops that see rst_core_n after E: the first stage of its synchronizer
+  task automatic core_split_hold();
+    core_split_stage = dut.u_egress.u_fifo.u_core_reset_sync.sync_stage1;
+    force dut.u_egress.u_fifo.u_core_reset_sync.sync_stage1 = core_split_stage;
+  endtask
+
+  task automatic core_split_release();
+    release dut.u_egress.u_fifo.u_core_reset_sync.sync_stage1;
+  endtask
+
+  logic mac_split_reset;
+
+  // clk_core reads rst_mac_n only through a clk_mac register, so the edge is
+  // not aimed at the read engine but swept over the chain walk
+  task automatic mac_split_aim(int round);
+    while (!egress_open)
+      @(posedge clk_core);
+    repeat (3 + 5 * round) @(posedge clk_core);
+    #(core_period - 0.010);
+  endtask
+
+  task automatic mac_split_hold();
+  endtask
+
+  // that register takes the reset one clk_mac edge late
+  task automatic mac_split_release();
+    #(clk_mac === 1'b1 ? 2.0 * core_period - 0.006 : core_period - 0.006);
+    mac_split_reset = dut.u_egress.u_fifo.egress_reset;
+    force dut.u_egress.u_fifo.egress_reset = mac_split_reset;
+    #(0.006);
+    release dut.u_egress.u_fifo.egress_reset;
+  endtask
+`endif
+
+  // rst_core_n a few picoseconds before the clk_mac edge that sends a middle beat
+  task automatic test_reset_core_split();
+    int truncated_before;
+    start_up();
+    config_to_reset();
+    deterministic = 1;
+    occupancy_bound = 600;
+    ready_forced = 1;
+    ready_value = 1;
+    drain();
+    for (int round = 0; round < 4; round++) begin
+      truncated_before = packets_truncated;
+      core_sync();
+      send_packet(round, 20 * 128 - 7 * round);
+      send_packet(round + 4, 700);
+      send_packet(round + 8, 64);
+      while (!egress_open || egress_beats.size() < 3 + round)
+        @(posedge clk_mac);
+      note($sformatf("reset_core_split round %0d: rst_core_n 5 ps before the clk_mac edge that sends beat %0d", round,
+                     egress_beats.size() + 1));
+      assert_core_reset(2.0 * core_period - 0.005);
+      #(0.002);
+      core_split_hold();
+      #(0.006);
+      core_split_release();
+      #(round % 2 == 0 ? 3.0 : 40.0);
+      release_core_reset();
+      wait_status(32'h1, 32'h1, 60, "core_ready after rst_core_n");
+      wait_in_ready();
+      core_sync();
+      send_packet(round + 1, 300);
+      send_packet(round + 2, 900);
+      drain();
+      if (packets_truncated != truncated_before + 1)
+        error($sformatf("reset_core_split round %0d: the packet on the egress at rst_core_n did not end with a truncated trailer",
+                        round));
+      snapshot(0, 1);
+    end
+    ready_forced = 0;
+  endtask
+
+  // rst_mac_n a few picoseconds after the clk_core edge that consumes a head cell
+  task automatic test_reset_mac_split();
+    int cells;
+    int descriptors;
+    start_up();
+    config_to_reset();
+    deterministic = 1;
+    occupancy_bound = 600;
+    ready_forced = 0;
+    drain();
+    for (int round = 0; round < 4; round++) begin
+      // stalls of the egress leave head cells waiting with their link read
+      ready_percent = 70;
+      fork
+        begin
+          core_sync();
+          for (int index = 0; index < 16; index++)
+            send_packet(index % 8, 600 + 97 * index + 13 * round);
+        end
+        begin
+          mac_split_aim(round);
+          note($sformatf("reset_mac_split round %0d: rst_mac_n 3 ps after clk_core edge %0d", round, core_cycle + 1));
+          mac_split_hold();
+          assert_mac_reset(0.013);
+          mac_split_release();
+          #(20.0);
+          release_mac_reset();
+          wait_status(32'h2, 32'h2, 60, "mac_ready after rst_mac_n");
+        end
+      join
+      drain();
+      ready_percent = 100;
+      snapshot(0, 1);
+
+      // every cell once: 13 maximum-length packets are stored whole
+      reg_write(A_MAC_CTRL, 32'h1);
+      wait_config_idle();
+      expect_no_egress = 1;
+      core_sync();
+      for (int index = 0; index < 13; index++)
+        send_packet(index % 4, MAX_LENGTH, 0, 0, 0, V_FULL);
+      idle(20);
+      read_occupancy(cells, descriptors);
+      if (cells < 983 || cells > 988 || descriptors < 12 || descriptors > 13)
+        error($sformatf("reset_mac_split round %0d: OCCUPANCY shows %0d cells and %0d descriptors with 988 cells in 13 packets held",
+                        round, cells, descriptors));
+      expect_no_egress = 0;
+      reg_write(A_MAC_CTRL, 32'h0);
+      drain();
+      snapshot(0, 1);
+    end
+  endtask
+`endif
+
   // run
   // A run may name several tests joined by commas, which follow one another
   // without a reset, because the bench is limited to twelve runs.
@@ -3243,6 +3815,11 @@ module egress_shaper_tb;
       "trailer", "admission": return 25000.0;
       "link_parity", "link_snapshot", "link_snapshot_clear", "lost_resets": return 15000.0;
       "reset_core_chain": return 60000.0;
+      "egress_gap", "reset_core_ingress": return 15000.0;
+      "config_timing": return 10000.0;
+      "reset_apb_access", "reset_core_init": return 25000.0;
+      "reset_core_split": return 20000.0;
+      "reset_mac_split": return 40000.0;
       default: return 40000.0;
     endcase
   endfunction
@@ -3261,7 +3838,8 @@ module egress_shaper_tb;
     foreach (test_list[index])
       watchdog_ns += test_watchdog(test_list[index]);
     #1;
-    foreach (test_list[index])
+    foreach (test_list[index]) begin
+      note($sformatf("test %s", test_list[index]));
       case (test_list[index])
         "workload": test_workload();
         "latency": test_latency();
@@ -3279,8 +3857,20 @@ module egress_shaper_tb;
         "link_snapshot": test_link_parity(E_TAKE);
         "link_snapshot_clear": test_link_parity(E_CLEAR);
         "lost_resets": test_lost_resets();
+        "egress_gap": test_egress_gap();
+        "config_timing": test_config_timing();
+        "reset_apb_access": test_reset_apb_access();
+        "reset_core_ingress": test_reset_core_ingress();
+        "reset_core_init": test_reset_core_init();
+`ifdef ES_SPLIT_EMULATION
+        "reset_core_split": test_reset_core_split();
+        "reset_mac_split": test_reset_mac_split();
+`else
+        "reset_core_split", "reset_mac_split": error($sformatf("test %s needs a build with ES_SPLIT_EMULATION defined", test_list[index]));
+`endif
         default: error($sformatf("no test named %s", test_list[index]));
       endcase
+    end
     finished = 1;
     note($sformatf("%0d packets in, %0d out, %0d trimmed, %0d dropped, %0d truncated, %0d lost (resets, link errors)",
                    packets_in, packets_out, packets_trimmed, packets_dropped, packets_truncated, packets_lost));
