@@ -35,7 +35,7 @@ CHECKED_GDS := gds
 
 .PHONY: ci-function ci-layout ci-signoff-layout views views-check clock-to-output branch-proofs unit-tests clock-picture routed-evening clock-levels \
 	hold-parts hold-correlation scan-hops clock-trade
-.PHONY: all synth floorplan place cts route clock repair gds floorplan-check clock-report scan-shift hold-check cell-mix check-scripts picture hold-report \
+.PHONY: all synth floorplan place cts route clock repair gds floorplan-check clock-report scan-shift hold-check cell-mix routing-check check-scripts picture hold-report \
 	bench reset-split model xcheck early equiv equiv-routed ci signoff clean
 
 all: place
@@ -223,6 +223,11 @@ hold-check: $(CHECKED_LAYOUT)
 cell-mix: $(CHECKED_LAYOUT)
 	$(PYTHON) scripts/cell_mix.py --layout-dir $(LAYOUT_DIR) --floorplan $(LAYOUT_DIR)/1_floorplan.def
 
+# the router's final check and the routed DEF, held to no violation and no
+# unrouted net beyond those that signoff/pending lists
+routing-check: $(CHECKED_LAYOUT)
+	$(PYTHON) scripts/check_routing.py --layout-dir $(LAYOUT_DIR)
+
 # the routed layout picture that runs/ keeps, drawn from the routed DEF
 picture: repair
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ROUTED)).def IMAGE=$(abspath runs/$(TOP)_routed.png) OUT_DIR=$(abspath $(LAYOUT_DIR)) \
@@ -323,9 +328,10 @@ equiv-routed: repair equiv
 
 # CI runs the function checks beside the flow, the early check once the
 # design is placed, and the checks of the routed layout beside each other,
-# each at a pinned count of cores. The routing check, 34 minutes in release
-# 1.2's release run, is left to the whole sign-off, so that CI stays within
-# 30 minutes.
+# each at a pinned count of cores. The sign-off routing check, 34 minutes in
+# release 1.2's release run, is left to the whole sign-off, so that CI stays
+# within 30 minutes, and routing-check holds the router's own final check and
+# the routed DEF in its place.
 ci: tools-check
 	$(MAKE) --no-print-directory -O -j 3 ci-function early ci-layout
 
@@ -338,7 +344,7 @@ ci-function:
 	$(MAKE) --no-print-directory branch-proofs
 
 ci-layout: repair
-	$(MAKE) --no-print-directory -O -j 8 floorplan-check scan-shift cell-mix check-scripts ci-signoff-layout equiv-routed
+	$(MAKE) --no-print-directory -O -j 8 floorplan-check scan-shift cell-mix routing-check check-scripts ci-signoff-layout equiv-routed
 
 ci-signoff-layout: repair
 	$(SIGNOFF) run $(CONFIG) -j 6 --only placement,macros,grid,crossings,slack,equiv,rtl -D layout=$(ROUTED) \
@@ -346,7 +352,7 @@ ci-signoff-layout: repair
 
 # Every own check runs even when one before it fails, and so does sign-off;
 # the target fails if any of them did. SIGNOFF_ARGS=--record writes the record.
-OWN_CHECKS := floorplan-check clock-report scan-shift hold-check cell-mix check-scripts equiv-routed views-check
+OWN_CHECKS := floorplan-check clock-report scan-shift hold-check cell-mix routing-check check-scripts equiv-routed views-check
 signoff: gds xcheck
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

@@ -11,7 +11,8 @@ work=${OWN_CHECKS_DIR:-$root/build/own_checks}
 python=${PYTHON:-python3}
 rm -rf "$work" && mkdir -p "$work"
 
-for file in 1_floorplan.def 2_place.def 2_place.v 2_place_chains.txt egress_shaper.def egress_shaper.v chains.txt; do
+for file in 1_floorplan.def 2_place.def 2_place.v 2_place_chains.txt egress_shaper.def egress_shaper.v chains.txt \
+  5_repair.log reports/4_3_route_drc.rpt reports/4_4_eco_drc.rpt reports/5_route_drc_final.rpt; do
   if [ ! -f "$layout/$file" ]; then
     echo "own checks: FAIL, missing $layout/$file"
     exit 2
@@ -50,6 +51,48 @@ expect_fail cell_mix "cell mix: FAIL" \
 sed -E 's/^set target_utilization .*/set target_utilization 0.75/' "$root/flow/settings.tcl" > "$work/settings_75.tcl"
 expect_fail utilization "starting utilization" \
   "$python" "$root/scripts/check_floorplan.py" --layout-dir "$layout" --settings "$work/settings_75.tcl"
+
+# routing: a short on M2 put ahead of the router's final report, with the
+# last count in a copy of the repair log raised to match, and the wires of
+# one signal net taken out of the routed DEF. Both runs read an empty pending
+# list, so that a miss listed for the layout cannot hide the bad input.
+: > "$work/pending_empty"
+final_report="$layout/reports/5_route_drc_final.rpt"
+count=$(grep -c '^violation type:' "$final_report")
+pair=$(awk '/^NETS / { nets = 1; next } nets && $1 == "-" { printf "net:%s ", $2; if (++found == 2) exit }' \
+  "$layout/egress_shaper.def")
+{ printf 'violation type: Short\n\tsrcs: %s\n\tbbox = (100.0000, 100.0000) - (100.0180, 100.0360) on Layer M2\n' "${pair% }"
+  cat "$final_report"; } > "$work/5_route_drc_shorted.rpt"
+awk -v count=$((count + 1)) \
+  'NR == FNR { if (/Number of violations = [0-9]+\./) last = FNR; next }
+   FNR == last { sub(/Number of violations = [0-9]+\./, "Number of violations = " count ".") }
+   { print }
+   END { if (!last) exit 3 }' "$layout/5_repair.log" "$layout/5_repair.log" > "$work/5_repair_shorted.log" \
+  || { echo "own checks: FAIL, no violation count of the router in 5_repair.log"; exit 2; }
+expect_fail routing_short "Short on M2 at (100.000, 100.000)" \
+  "$python" "$root/scripts/check_routing.py" --layout-dir "$layout" --drc-report "$work/5_route_drc_shorted.rpt" \
+  --log "$work/5_repair_shorted.log" --pending "$work/pending_empty"
+
+unwired="$work/egress_shaper_unwired.def"
+net=$(awk '/^NETS / { nets = 1 }
+           /^END NETS/ { nets = 0 }
+           skip { if (/;$/) skip = 0; next }
+           held != "" {
+             if ($1 == "+" && $2 == "ROUTED") {
+               print held " ;"; print name > "/dev/stderr"; done = 1; held = ""
+               if (!/;$/) skip = 1
+               next
+             }
+             print held; held = ""
+           }
+           nets && !done && $1 == "-" && $2 ~ /^[A-Za-z0-9_]+$/ && /\+ USE SIGNAL$/ && split($0, parts, "[(]") >= 3 {
+             held = $0; name = $2; next
+           }
+           { print }
+           END { if (!done) exit 3 }' "$layout/egress_shaper.def" 2>&1 > "$unwired") \
+  || { echo "own checks: FAIL, no routed signal net of two pins or more in egress_shaper.def"; exit 2; }
+expect_fail routing_unrouted "unrouted net $net (" \
+  "$python" "$root/scripts/check_routing.py" --layout-dir "$layout" --def "$unwired" --pending "$work/pending_empty"
 
 # four-state check after reset: a copy of the RTL whose output skid resets
 # out_valid to an unknown value
