@@ -828,15 +828,16 @@ the clock stage moved one SRAM tap up and took 11 cells to a slower
 flavour, and the repair stage added 418 hold buffers in one round, and left
 setup at +31.7 ps and hold at +4.1 ps on its own extraction.
 
-A later change, functional or metal-only, is made as an engineering change on
-the frozen design. Change ``lost_count`` (below) is the first, and makes
-release 1.3. The RTL, the testbench and the flow scripts of the released
-layout stay as they are, so that ``make`` rebuilds the same database. CI
+A later change, functional or metal-only, can be made as an engineering
+change on the frozen design, as change ``lost_count`` (below) made release
+1.3. While a change is built, the RTL, the testbench and the flow scripts of
+the released layout stay as they are, so that ``make`` rebuilds the same
+database, and ``make`` starts the change only after the rebuilt routed DEF
+has the released SHA-256 (release 1.2's, run P29, is
+``8a2d7fa9c4173f1237d69f19be8c49f383e979aef0643d5b96a7ef8513dfd74e``). CI
 rebuilt run P8's routed DEF with the same SHA-256 from an empty build
-folder. The SHA-256 of release 1.2's routed DEF (run P29) is
-``8a2d7fa9c4173f1237d69f19be8c49f383e979aef0643d5b96a7ef8513dfd74e``, and
-``make`` starts a change only after the rebuilt DEF has the same. Ports, pins, pin order and outline stay frozen, so the chip's floorplan
-and the LEF abstract keep their shape through any change.
+folder. Ports, pins, pin order and outline stay frozen, so the chip's
+floorplan and the LEF abstract keep their shape through any change.
 
 A change named NAME consists of these files:
 
@@ -969,6 +970,11 @@ Release 1.3 is release 1.2's layout with change ``lost_count``, which adds
 snapshot handshake, as the other snapshot registers are. Ports, pins and
 the abstract are those of release 1.2. The run record "Engineering change
 lost_count (release 1.3)" gives its runs and figures.
+
+Release 1.4 holds the change in the RTL and the testbench and was laid out
+anew, so ``make`` no longer builds the change, and the files above are
+outside the build and CI. They run at commit 34a5708, where ``make``
+rebuilds release 1.2 and makes the change on it.
 
 What was run and what was not
 -----------------------------
