@@ -91,6 +91,10 @@ set core_height [expr {max($core_height, $row_count * $macro_height + $min_spine
 set core_height [expr {round($core_height / $height_step) * $height_step}]
 set core_width [expr {max($core_area / $core_height, $row_length + 2 * $min_band_width)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+set derived_outline [format "%.3f x %.3f" $core_width $core_height]
+if {[info exists core_outline]} {
+  lassign $core_outline core_width core_height
+}
 set core_area [expr {$core_width * $core_height}]
 
 puts "floorplan derivation"
@@ -99,7 +103,9 @@ puts [format "  scan flops over plain flops     %10.1f um2" $scan_area]
 puts [format "  macros (%d)                     %10.1f um2" [llength $macros] $macro_area]
 puts [format "  taps, estimated                 %10.1f um2" $tap_estimate]
 puts [format "  core at %.0f%%                   %10.1f um2" [expr {100 * $target_utilization}] [expr {$needed / $target_utilization}]]
-puts [format "  core %.3f x %.3f um (%.3f:1), %.1f um2" $core_width $core_height [expr {$core_width / $core_height}] $core_area]
+puts "  core derived $derived_outline um"
+puts [format "  core %.3f x %.3f um (%.3f:1), %.1f um2, %.2f%% at the start" $core_width $core_height \
+  [expr {$core_width / $core_height}] $core_area [expr {100.0 * $needed / $core_area}]]
 puts [format "  macro row %.2f um long, bands %.2f um, spine %.2f um" $row_length \
   [expr {($core_width - $row_length) / 2}] [expr {$core_height - $row_count * $macro_height}]]
 

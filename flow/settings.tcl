@@ -86,6 +86,11 @@ set row_height 0.27
 # a margin of 2.16 um is a whole number of rows and of M4 tracks, so macros
 # flush with the core edges keep their pins on track
 set core_margin 2.16
+# The outline was derived at the first RTL freeze (die 383.400 x 254.880 um)
+# and stays, so that the chip's floorplan and the abstract keep their shape.
+# The derivation is still printed, and the floorplan check holds the
+# starting utilization to its target.
+set core_outline {379.080 250.560}
 set macro_halo 2.0
 set pin_channel 4.0
 set pair_gap 1.0
