@@ -63,6 +63,90 @@ proc reconnect_routed {iterm net} {
   extract_for_timing $::extraction_rules $::extraction_options
 }
 
+# Row spans of the placed cells, built once, for a cell that grows in place.
+proc row_spans {} {
+  if {[info exists ::spans]} {
+    return $::spans
+  }
+  set ::spans {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend ::spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getName]]
+  }
+  return $::spans
+}
+
+# A cell takes a larger master where its row has room within a few sites,
+# so that no other cell moves; the wires of its nets are routed again.
+proc upsize_in_place {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  set box [$inst getBBox]
+  set grow [expr {[$master getWidth] - [[$inst getMaster] getWidth]}]
+  set site [[$master getSite] getWidth]
+  set core [$::block getCoreArea]
+  set others {}
+  foreach span [row_spans] {
+    lassign $span low high bottom top name
+    if {$name ne [$inst getName] && $top > [$box yMin] && $bottom < [$box yMax] &&
+        $high > [$box xMin] - $grow && $low < [$box xMax] + $grow} {
+      lappend others [list $low $high]
+    }
+  }
+  set shifts {}
+  for {set step 0} {$step <= 24} {incr step} {
+    lappend shifts [expr {-$step * $site}] [expr {$step * $site - $grow}]
+  }
+  foreach shift [lsort -command {apply {{a b} {expr {abs($a) - abs($b)}}}} [lsort -integer -unique $shifts]] {
+    set low [expr {[$box xMin] + $shift}]
+    set high [expr {$low + [$master getWidth]}]
+    if {$low < [$core xMin] || $high > [$core xMax]} {
+      continue
+    }
+    set clear 1
+    foreach span $others {
+      if {[lindex $span 1] > $low && [lindex $span 0] < $high} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      global_route -start_incremental
+      set location [$inst getLocation]
+      replace_cell [get_cells [$inst getName]] $master_name
+      $inst setLocation [expr {[lindex $location 0] + $shift}] [lindex $location 1]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" || $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+          }
+        }
+      }
+      global_route -end_incremental
+      detailed_route -output_drc $::drc_report -verbose 0
+      extract_for_timing $::extraction_rules $::extraction_options
+      unset ::spans
+      return 1
+    }
+  }
+  return 0
+}
+
+proc faster_flavour {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL faster]} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] $faster
+  return 1
+}
+
 proc slower_flavour {inst} {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L slower]} {
@@ -73,6 +157,8 @@ proc slower_flavour {inst} {
 }
 
 set moved 0
+set sped 0
+set grown 0
 set slowed 0
 set srams {}
 foreach inst [$block getInsts] {
@@ -101,6 +187,34 @@ foreach sram [lsort $srams] {
       }
     }
   }
+  # A pin still short takes its buffer and then its tap at the faster
+  # flavour, and then its buffer and its tap at twice the drive where the
+  # row has room.
+  # Run P34's clock report read one pin 4.8 ps ahead at FF, which this stage
+  # read as 9.7 ps, after the move above had been undone.
+  foreach inst [list $buffer $tap] {
+    if {[dict get $leads ff] < $lead_low_ff && [faster_flavour $inst]} {
+      set leads [sram_leads $pin]
+      if {[dict get $leads ss] > $lead_high_ss} {
+        slower_flavour $inst
+        set leads [sram_leads $pin]
+      } else {
+        incr sped
+      }
+    }
+  }
+  foreach inst [list $buffer $tap] role {buffer tap} {
+    if {[dict get $leads ff] < $lead_low_ff && [regexp {^BUFx6f_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
+      set start [dict get $leads ff]
+      if {[upsize_in_place $inst BUFx12f_ASAP7_75t_$flavour]} {
+        set leads [sram_leads $pin]
+        incr grown
+        puts [format "  %s %s at BUFx12f: lead ff %5.1f ps, was %5.1f" $sram $role [dict get $leads ff] $start]
+      } else {
+        puts "  $sram $role: no room in its row to grow"
+      }
+    }
+  }
   foreach inst [list $tap $buffer] {
     if {[dict get $leads ss] > $lead_high_ss && [dict get $leads ff] > $lead_low_ff + 4.0 && [slower_flavour $inst]} {
       set leads [sram_leads $pin]
@@ -110,7 +224,7 @@ foreach sram [lsort $srams] {
   puts [format "%-70s lead ss %5.1f ff %5.1f ps, was %5.1f %5.1f" $sram \
     [dict get $leads ss] [dict get $leads ff] [dict get $before ss] [dict get $before ff]]
 }
-puts "sram taps moved up: $moved, cells taken to a slower flavour: $slowed"
+puts "sram taps moved up: $moved, cells taken to a faster flavour: $sped, buffers grown: $grown, cells taken to a slower flavour: $slowed"
 for {set round 1} {$round <= 3 && [route_violations $drc_report] > 0} {incr round} {
   puts "detailed route after the sram leads, round $round"
   detailed_route -output_drc $drc_report -verbose 1
