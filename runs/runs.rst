@@ -332,6 +332,47 @@ are given once the stage that measures them has run.
      - 
      - 0
      - 15,218
+   * - P32
+     - ec6a0a5
+     - release 1.3's RTL as source (``lost_count`` in the RTL), routed, flow
+     - +35.1
+     - +33.9
+     - 0
+     - +4.1 (FF, flow)
+     - 
+     - 0 (router)
+     - 
+   * - P33
+     - e908e95
+     - the mended RTL, routed, ``make signoff`` (no record)
+     - +15.7 (worst of both)
+     - 
+     - 0
+     - +2.2 (FF)
+     - 
+     - 0
+     - 15,245
+   * - P34
+     - 2d886d9
+     - the mended RTL on release 1.2's outline, ``make signoff --record``,
+       stopped at the clock report
+     - +36.1 (flow)
+     - +36.0 (flow)
+     - 0
+     - +4.1 (FF, flow)
+     - 
+     - 0 (router)
+     - 
+   * - P35
+     - ccc75ee
+     - release 1.4: ``make signoff`` with record
+     - +35.8
+     - +37.8
+     - 0
+     - +2.1 (shift, FF)
+     - 
+     - 0
+     - 15,271
 
 The records:
 
@@ -361,6 +402,9 @@ The records:
 - ``lost_count.rst``: runs P30 and P31, the engineering change
   ``lost_count`` on release 1.2's layout, its trials, goals, own checks and
   sign-off, and release 1.3's record run.
+- ``release_1_4.rst``: runs P32 to P35, the five faults of release 1.3 and
+  their tests before and after the mends, the choice of a new layout, the
+  outline and clock-stage changes, and release 1.4's record run.
 - ``release.rst``: run P16, one ``make signoff`` from a clean checkout
   with the flow of P13, its own checks, the sign-off command's whole run,
   and the release run on the same build (release 1.0).
