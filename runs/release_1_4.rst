@@ -92,9 +92,10 @@ Lines from the runs on release 1.3's RTL:
 
 On the mended RTL ``make bench`` passed all twelve runs, and ``config_timing``
 found 74 heads before the completing edge whole and the 83 heads later than
-four ``clk_core`` cycles after it trimmed. Every other run gave the same
-result on both RTLs, but ``reset_core`` and ``reset_core_chain``, whose
-rule changed with the mend (below).
+four ``clk_core`` cycles after it trimmed. Every other test passed on both
+RTLs, ``reset_core`` and ``reset_core_chain`` included, whose checks now
+take ``rst_core_n`` at the egress two ``clk_mac`` edges after its assertion
+(below).
 
 Fault 2 cannot be shown by a simulation without delays, in which every
 flop sees a reset at the same edge. ``make reset-split`` emulates the split
