@@ -290,7 +290,13 @@ upper bits of a trim counter and a ``clk_core`` reset that keeps
 ``link_read_valid``), which the unit tests catch. Coverage is 100% of
 lines and 99.4% of branches, the two branches of release 1.2.
 
-Not run: a release run (``--release``) on P35's build, a simulation of the
-netlist with delays for fault 2, and a comparison of P35's pins with
+The release run on P35's build with its record, from 22:44 to 23:38 beside
+a local CI run, ended ``SIGNOFF PASS egress_shaper: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` (goals 4 of 4, record
+18 of 18). The local CI run from a fresh clone of ccc75ee took 1,771 s and
+ended with exit 2 on one own check's bad-input test, whose pass needs a
+diagnosis line that the equivalence checker left out under that load.
+
+Not run: a simulation of the netlist with delays for fault 2, and a comparison of P35's pins with
 release 1.2's routed DEF (the outline, the pin script and the pin count
 are the same).
