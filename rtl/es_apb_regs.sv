@@ -398,8 +398,12 @@ module es_apb_regs (
   assign mac_send  = (write_commit & mac_domain) | mac_reload_send;
 
   // one handshake at a time
-  assert property (@(posedge clk) disable iff (!apb_rst_n) core_send |-> !core_busy);
-  assert property (@(posedge clk) disable iff (!apb_rst_n) mac_send |-> !mac_busy);
-  assert property (@(posedge clk) disable iff (!apb_rst_n) snapshot_request |-> !snapshot_busy);
+  // A fast reset clears the far end first, so busy can rise one edge before
+  // the handshake reset clears this end. A send at that edge is dropped. The
+  // configuration sent after the reset carries its image, and a snapshot
+  // request served then is dropped as the reset intends.
+  assert property (@(posedge clk) disable iff (!apb_rst_n) core_send & core_handshake_rst_n |-> !core_busy);
+  assert property (@(posedge clk) disable iff (!apb_rst_n) mac_send & mac_handshake_rst_n |-> !mac_busy);
+  assert property (@(posedge clk) disable iff (!apb_rst_n) snapshot_request & core_handshake_rst_n |-> !snapshot_busy);
 
 endmodule
