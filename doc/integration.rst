@@ -331,10 +331,12 @@ a transfer while the logic behind it is in reset.
        the next ``clk_core`` edge, and stays low until the buffer is
        initialised and the core configuration is loaded again. Beats before
        the next ``in_sop`` are discarded. The egress takes the reset two or
-       three ``clk_mac`` edges later. A packet that has started on the
-       egress then ends with the beat already waiting on the port and a
-       trailer flagged truncated, with its own ``out_eop``. Packets that had
-       not started are lost. Counters and admission state are cleared.
+       three ``clk_mac`` edges later. It then ends a packet whose first
+       beat has been valid on the egress port with the beat already waiting
+       on the port and a trailer flagged truncated, with its own
+       ``out_eop``, and a packet whose last beat had already left the egress
+       FIFO ends whole. Packets that had not started are lost. Counters
+       and admission state are cleared.
    * - ``rst_mac_n``
      - ``out_valid`` falls at the next ``clk_mac`` edge, and the packet on
        the egress is abandoned without ``out_eop``, so the MAC must be able

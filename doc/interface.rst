@@ -431,8 +431,9 @@ Each fast reset reaches the APB domain through a synchronizer, even when it
 is shorter than a ``pclk`` cycle. From the fifth ``pclk`` edge after its
 assertion until ``STATUS`` shows the domain ready again (``STATUS.core_ready``
 or ``mac_ready``), an access to one of its registers completes with
-``apb_pslverr`` and changes nothing. An access that completes before that
-edge is served. A read then returns the values from before the reset, a
+``apb_pslverr`` and changes nothing. An access that completes before the
+fourth edge is served, and one that completes at the fourth may be served or
+refused. A read then returns the values from before the reset, a
 configuration write reaches the domain with the configuration that is sent
 to it after the reset, and a snapshot request is dropped. The snapshot
 registers are cleared once that configuration has arrived. The first access

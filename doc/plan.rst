@@ -70,11 +70,13 @@ the same way ``rst_apb_n`` is captured in ``clk_core`` and ``clk_mac``, and
 only a second two-flop synchronizer, whose output changes at the receiving
 clock's edges, and a domain uses another domain's reset only in that form.
 The asynchronous assertion of a domain's own reset reaches only registers
-that it clears, and the ready outputs ``in_ready`` and ``apb_pready``. Either
-end's reset clears both ends of every handshake between that fast domain and
-``pclk``. After its own reset a fast domain holds ``in_ready`` low, or holds
-packet starts, until the APB side has reloaded its configuration from the
-APB-side image.
+that it clears, two registers of its own domain that take it at their next
+edge (the egress FIFO's reset register in ``clk_mac`` and the APB images'
+reset register in ``pclk``), and the ready outputs ``in_ready`` and
+``apb_pready``. Either end's reset clears both ends of every handshake
+between that fast domain and ``pclk``. After its own reset a fast domain
+holds ``in_ready`` low, or holds packet starts, until the APB side has
+reloaded its configuration from the APB-side image.
 
 The fast end of each handshake stays cleared for 32 ``clk_core`` cycles (16
 ``clk_mac`` cycles) after its resets are released. A fast reset shorter than
