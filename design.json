@@ -95,7 +95,7 @@
       "+test=reset_core,reset_core_chain,reset_core_ingress",
       "+test=reset_mac,link_parity +link_flip_cycle=23000",
       "+test=reset_apb,link_snapshot,lost_resets,reset_apb_access +link_flip_cycle=12792",
-      "+test=fill,reset_core_init",
+      "+test=fill,reset_core_init,fast_reset_access",
       "+test=overload +seed=1",
       "+test=overload +seed=2",
       "+test=shaper,egress_gap"

@@ -3590,6 +3590,286 @@ module egress_shaper_tb;
     snapshot(0, 1);
   endtask
 
+  // accesses to a fast domain around the assertion of its reset
+  // Edges are counted from the assertion, so edge 1 is the first pclk edge
+  // after it. The handshake counts are kept from the domain's last reset, and
+  // the configuration reload after a reset is one handshake.
+  localparam int R_DEPTH = 0;
+  localparam int R_PORT_CFG = 1;
+  localparam int R_SNAPSHOT = 2;
+  localparam int ROUND_PORT = 9;
+  localparam int ROUND_CLASS = 3;
+
+  longint pclk_cycle = 0;
+  int mac_handshakes = 0;
+  int core_handshakes = 0;
+  int snapshot_requests = 0;
+  int edge_served [6];
+  int edge_refused [6];
+
+  always @(posedge pclk)
+    pclk_cycle++;
+
+  function automatic int round_handshakes(int kind);
+    if (kind == R_DEPTH)
+      return mac_handshakes;
+    return kind == R_PORT_CFG ? core_handshakes : snapshot_requests;
+  endfunction
+
+  // an access at an edge before the fourth is served, one at the fourth may be either
+  function automatic void edge_outcome(string what, int edge_index, bit refused);
+    if (edge_index < 4 && refused)
+      error($sformatf("fast_reset_access: %s completing at pclk edge %0d after the assertion got apb_pslverr", what,
+                      edge_index));
+    if (edge_index >= 0) begin
+      if (refused)
+        edge_refused[min_int(edge_index, 5)]++;
+      else
+        edge_served[min_int(edge_index, 5)]++;
+    end
+  endfunction
+
+  task automatic fast_reset_round(int round, int kind, int parity, real assert_ns, real post_ns, real width_ns,
+                                  bit aimed);
+    logic [11:0] address = kind == R_DEPTH ? A_DEPTH : (kind == R_PORT_CFG ? A_PORT_CFG + 12'(4 * ROUND_PORT) : A_SNAPSHOT);
+    logic [31:0] value = kind == R_DEPTH ? 32'(1200 + 40 * round) :
+                         (kind == R_PORT_CFG ? (32'(ROUND_CLASS) << 16) | 32'(300 + 10 * round) : 32'h1);
+    logic [31:0] refused_value = kind == R_DEPTH ? 32'h0000_9000 : (32'(ROUND_CLASS) << 16) | 32'h1111;
+    logic [31:0] ready_mask = kind == R_DEPTH ? 32'h2 : 32'h1;
+    string reset_name = kind == R_DEPTH ? "rst_mac_n" : "rst_core_n";
+    string what = $sformatf("round %0d, %s write", round, kind == R_DEPTH ? "DEPTH" : (kind == R_PORT_CFG ? "PORT_CFG9" : "SNAPSHOT"));
+    logic [31:0] data;
+    longint reset_pclk = 0;
+    longint complete_pclk = 0;
+    bit asserted = 0;
+    bit write_refused = 0;
+    int write_edge = 0;
+    int write_wait = 0;
+    int writes = 0;
+    int refused = 0;
+    int polls = 0;
+
+    // an odd or even number of handshakes of this kind since the domain's last reset
+    if (kind == R_SNAPSHOT) begin
+      core_sync();
+      send_packet(0, 200);
+      send_packet(1, 200);
+      idle(20);
+    end
+    while (writes == 0 || round_handshakes(kind) % 2 != parity) begin
+      if (kind == R_DEPTH) begin
+        reg_write(A_DEPTH, 32'(3000 + 10 * round + writes));
+        mac_handshakes++;
+      end else if (kind == R_PORT_CFG) begin
+        reg_write(address, (32'(ROUND_CLASS) << 16) | 32'(600 + 10 * round + writes));
+        core_handshakes++;
+      end else begin
+        reg_write(A_SNAPSHOT, 32'h1);
+        snapshot_requests++;
+      end
+      writes++;
+    end
+    wait_config_idle();
+    if (kind == R_SNAPSHOT) begin
+      reg_read(A_COUNTERS, data);
+      if (data === 32'd0)
+        error($sformatf("fast_reset_access %s: ADMIT0 reads 0 before the reset, so the cleared snapshot registers would show nothing",
+                        what));
+    end
+
+    fork
+      begin
+        core_sync();
+        for (int index = 0; index < 24; index++)
+          send_packet(rand_range(0, 7), rand_range(64, 1200), 10);
+      end
+      begin
+        core_wait(20);
+        @(posedge pclk);
+        fork
+          begin
+            #(assert_ns);
+            if (kind == R_DEPTH)
+              assert_mac_reset();
+            else
+              assert_core_reset();
+            reset_pclk = pclk_cycle;
+            asserted = 1;
+            if (kind == R_DEPTH) begin
+              mac_handshakes = 1;
+            end else begin
+              core_handshakes = 1;
+              snapshot_requests = 0;
+            end
+            #(width_ns);
+            if (kind == R_DEPTH)
+              release_mac_reset();
+            else
+              release_core_reset();
+          end
+          begin
+            bit served_late = 0;
+            int late_edge = 0;
+            int access_edge;
+            bit wrote;
+            #(post_ns);
+            reg_write(address, value, 4'hF, 2);
+            complete_pclk = pclk_cycle;
+            write_refused = last_error;
+            write_wait = apb_last_wait;
+            wait (asserted);
+            write_edge = int'(complete_pclk - reset_pclk);
+            edge_outcome(what, write_edge, write_refused);
+            if (aimed && (write_edge != 3 || write_wait != 0))
+              error($sformatf("fast_reset_access %s: completed at pclk edge %0d with %0d wait states, the round needs edge 3 and none",
+                              what, write_edge, write_wait));
+            if (write_edge >= 5 && !write_refused) begin
+              served_late = 1;
+              late_edge = write_edge;
+              if (kind == R_DEPTH)
+                mac_handshakes++;
+              else if (kind == R_PORT_CFG)
+                core_handshakes++;
+              else
+                snapshot_requests++;
+            end
+
+            // from the fifth edge until STATUS shows the domain ready, accesses are refused
+            // A STATUS read that completes before the fifth edge may still show the state from before the
+            // reset, so the first read starts its setup phase at the third edge or later.
+            while (pclk_cycle - reset_pclk < 3) begin
+              @(posedge pclk);
+              #(apb_skew);
+            end
+            forever begin
+              reg_read(A_STATUS, data);
+              if ((data & ready_mask) != 0)
+                break;
+              if (served_late)
+                error($sformatf("fast_reset_access %s: an access was served at pclk edge %0d while STATUS shows the domain not ready",
+                                what, late_edge));
+              polls++;
+              if (polls > 60) begin
+                error($sformatf("fast_reset_access %s: STATUS does not show the domain ready after %s", what, reset_name));
+                break;
+              end
+
+              // One write that must change nothing, then reads. A write served as the domain becomes ready
+              // would carry the round's value on a handshake of its own.
+              wrote = kind != R_SNAPSHOT && refused == 0;
+              if (kind == R_SNAPSHOT)
+                reg_read(A_COUNTERS, data, 2);
+              else if (wrote)
+                reg_write(address, refused_value, 4'hF, 2);
+              else
+                reg_read(address, data, 2);
+              access_edge = int'(pclk_cycle - reset_pclk);
+              edge_outcome($sformatf("%s, later access", what), access_edge, last_error);
+              if (access_edge >= 5 && last_error) begin
+                refused++;
+              end else if (access_edge >= 5 && !served_late) begin
+                served_late = 1;
+                late_edge = access_edge;
+                if (kind == R_DEPTH && wrote)
+                  mac_handshakes++;
+                else if (kind == R_PORT_CFG && wrote)
+                  core_handshakes++;
+                if (kind == R_SNAPSHOT && data !== 32'd0)
+                  error($sformatf("fast_reset_access %s: ADMIT0 reads %h once the domain is ready, expected 0", what, data));
+              end
+            end
+
+            // a snapshot request served as the reset arrives is dropped, and the registers are cleared
+            if (kind == R_SNAPSHOT && !(write_edge >= 5 && !write_refused)) begin
+              if (data[4] !== 1'b0)
+                error($sformatf("fast_reset_access %s: STATUS %h shows a snapshot in flight once the domain is ready", what, data));
+              for (int index = 0; index < 14; index++) begin
+                logic [11:0] counter = index < 12 ? A_COUNTERS + 12'(16 * (index / 3) + 4 * (index % 3)) :
+                                       (index == 12 ? A_OCCUPANCY : A_LOST);
+                reg_read(counter, data);
+                if (data !== 32'd0)
+                  error($sformatf("fast_reset_access %s: snapshot register %h reads %h after %s, expected 0", what, counter,
+                                  data, reset_name));
+              end
+            end else begin
+              reg_read(address, data);
+            end
+          end
+        join
+      end
+    join
+    note($sformatf("fast_reset_access %s: %s for %0.1f ns, handshake count %s, write %s at pclk edge %0d, %0d later accesses refused",
+                   what, reset_name, width_ns, parity ? "odd" : "even", write_refused ? "refused" : "served", write_edge,
+                   refused));
+
+    // the configuration in use after the reset
+    if (kind == R_PORT_CFG) begin
+      wait_in_ready();
+      send_packet(ROUND_PORT, 1000);
+    end
+    if (kind == R_DEPTH) begin
+      drain();
+      shaper_clear();
+      shaper_log = 1;
+      core_sync();
+      for (int index = 0; index < 14; index++)
+        send_packet(index % 8, 200);
+      drain(100);
+      shaper_log = 0;
+      shaper_check(use_rate(), use_depth(), use_depth(), use_depth(), $sformatf("fast_reset_access %s", what));
+      if (shaper_start.size() != 14)
+        error($sformatf("fast_reset_access %s: %0d of 14 packets logged", what, shaper_start.size()));
+    end
+    drain();
+    snapshot(0, 1);
+    snapshot_requests++;
+  endtask
+
+  task automatic test_fast_reset_access();
+    start_up();
+    config_to_reset();
+    set_class(ROUND_CLASS, 0, 2047);
+    reg_write(A_RATE, 32'h0020_0000);
+    wait_config_idle();
+    deterministic = 1;
+    occupancy_bound = 600;
+    ready_forced = 0;
+    ready_percent = 100;
+    drain();
+    for (int index = 0; index < 6; index++) begin
+      edge_served[index] = 0;
+      edge_refused[index] = 0;
+    end
+
+    // both fast resets, so that every handshake count starts at the reload
+    assert_core_reset();
+    assert_mac_reset();
+    #(3.0);
+    release_core_reset();
+    release_mac_reset();
+    wait_status(32'h3, 32'h0, 6, "both ready bits to fall after the fast resets");
+    wait_status(32'h3, 32'h3, 60, "both fast domains ready after the resets");
+    wait_config_idle();
+    wait_in_ready();
+    mac_handshakes = 1;
+    core_handshakes = 1;
+    snapshot_requests = 0;
+
+    // setup phase from edge 1, completing at edge 3, after an odd and an even count
+    for (int round = 0; round < 6; round++)
+      fast_reset_round(round, round / 2, 1 - round % 2, 33.0, 33.6, 15.0 + 10.0 * real'(round), 1);
+
+    // random widths of 2 to 60 ns, writes completing from edge 0 to edge 5
+    for (int round = 6; round < 18; round++)
+      fast_reset_round(round, round % 3, (round / 3) % 2, 30.0 + real'(rand_range(5, 95)) / 10.0,
+                       10.0 * real'(rand_range(0, 5)) + real'(rand_range(5, 95)) / 10.0 + 0.05,
+                       real'(rand_range(20, 600)) / 10.0, 0);
+    note($sformatf("fast_reset_access: accesses at pclk edges 0, 1, 2, 3, 4 and later: served %0d %0d %0d %0d %0d %0d, refused %0d %0d %0d %0d %0d %0d",
+                   edge_served[0], edge_served[1], edge_served[2], edge_served[3], edge_served[4], edge_served[5],
+                   edge_refused[0], edge_refused[1], edge_refused[2], edge_refused[3], edge_refused[4], edge_refused[5]));
+    config_to_reset();
+  endtask
+
 `ifdef ES_SPLIT_EMULATION
   // reset of one fast domain split inside the other
   // The reset of one fast domain reaches flops of the other with different
@@ -3820,6 +4100,7 @@ module egress_shaper_tb;
       "reset_apb_access", "reset_core_init": return 25000.0;
       "reset_core_split": return 20000.0;
       "reset_mac_split": return 40000.0;
+      "fast_reset_access": return 60000.0;
       default: return 40000.0;
     endcase
   endfunction
@@ -3862,6 +4143,7 @@ module egress_shaper_tb;
         "reset_apb_access": test_reset_apb_access();
         "reset_core_ingress": test_reset_core_ingress();
         "reset_core_init": test_reset_core_init();
+        "fast_reset_access": test_fast_reset_access();
 `ifdef ES_SPLIT_EMULATION
         "reset_core_split": test_reset_core_split();
         "reset_mac_split": test_reset_mac_split();
