@@ -373,6 +373,16 @@ are given once the stage that measures them has run.
      - 
      - 0
      - 15,271
+   * - P36
+     - babdc95
+     - release 1.5: ``make signoff`` with record on P35's layout
+     - +35.8
+     - +37.8
+     - 0
+     - +2.1 (shift, FF)
+     - 
+     - 0
+     - 15,271
 
 The records:
 
@@ -405,6 +415,9 @@ The records:
 - ``release_1_4.rst``: runs P32 to P35, the five faults of release 1.3 and
   their tests before and after the mends, the choice of a new layout, the
   outline and clock-stage changes, and release 1.4's record run.
+- ``release_1_5.rst``: run P36, the one-handshake-at-a-time assertions,
+  their test before and after the mend, synthesis of the new RTL equal to
+  release 1.4's, and release 1.5's record run on release 1.4's layout.
 - ``release.rst``: run P16, one ``make signoff`` from a clean checkout
   with the flow of P13, its own checks, the sign-off command's whole run,
   and the release run on the same build (release 1.0).
