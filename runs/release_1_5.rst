@@ -150,6 +150,9 @@ are P35's. The release run, ``signoff run signoff/egress_shaper.toml
 ``make bench`` passed all twelve runs and ``make reset-split``
 both tests on the final RTL.
 
+``.ci/run`` from a fresh clone of commit c04b9d7 with an empty ``HOME``
+ran in 1,162 s with exit 0, after the release run had ended.
+
 Not run: a new layout (none was needed), and a simulation of the netlist
 with delays. The change's sign-off configuration of release 1.3
 (``signoff/egress_shaper_lost_count.toml``) runs at commit 34a5708 only and
